@@ -1,5 +1,7 @@
 // Two-line composite store and 3x3 pair-column window with strip-edge mirroring.
-module knot_line_buffer (
+module knot_line_buffer #(
+  parameter int PARITY_COPIES = 1
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          start,
@@ -16,7 +18,8 @@ module knot_line_buffer (
   output logic          flush_step,
   output logic          win_valid,
   output logic [1007:0] win_pixels,
-  output logic [15:0]   win_tag
+  output logic [15:0]   win_tag,
+  output logic [PARITY_COPIES-1:0] win_row_parity
 );
 
   import knot_pkg::*;
@@ -306,6 +309,26 @@ module knot_line_buffer (
     end else begin
       win_valid <= valid_s2 && emit_s2;
     end
+  end
+
+  // ROW PARITY COPIES
+  // The row parity selects the colour of every sample in the scorer, so it is
+  // held in several flops that synthesis must not merge, one per load group.
+  if (PARITY_COPIES > 1) begin : parity_copies
+    for (genvar k = 0; k < PARITY_COPIES; k++) begin : copy
+      logic parity;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (valid_s2) begin
+          parity <= tag_s2[9];
+        end
+      end
+
+      assign win_row_parity[k] = parity;
+    end
+  end else begin : parity_copies
+    assign win_row_parity = {PARITY_COPIES{win_tag[9]}};
   end
 
   for (genvar i = 0; i < 3; i++) begin : window_row

@@ -172,6 +172,7 @@ module knot_msr
   logic          analysis_win_valid;
   logic [1007:0] analysis_win_pixels;
   logic [15:0]   analysis_win_tag;
+  logic [26:0]   analysis_win_row_parity;
   logic          repair_beat_enable;
   logic          repair_flush_enable;
   logic [8:0]    repair_next_pair;
@@ -180,7 +181,9 @@ module knot_msr
   logic [1007:0] repair_win_pixels;
   logic [15:0]   repair_win_tag;
 
-  knot_line_buffer u_analysis_buffer (
+  knot_line_buffer #(
+    .PARITY_COPIES (27)
+  ) u_analysis_buffer (
     .clk          (analysis_buffer_clock),
     .rst          (rst),
     .start        (start),
@@ -197,7 +200,8 @@ module knot_msr
     .flush_step   (analysis_flush_step),
     .win_valid    (analysis_win_valid),
     .win_pixels   (analysis_win_pixels),
-    .win_tag      (analysis_win_tag)
+    .win_tag      (analysis_win_tag),
+    .win_row_parity (analysis_win_row_parity)
   );
 
   knot_line_buffer u_repair_buffer (
@@ -217,7 +221,8 @@ module knot_msr
     .flush_step   (),
     .win_valid    (repair_win_valid),
     .win_pixels   (repair_win_pixels),
-    .win_tag      (repair_win_tag)
+    .win_tag      (repair_win_tag),
+    .win_row_parity ()
   );
 
   // SCORER LANES
@@ -236,6 +241,7 @@ module knot_msr
     .win_valid        (analysis_win_valid),
     .win_pixels       (analysis_win_pixels),
     .win_tag          (analysis_win_tag),
+    .win_row_parity   (analysis_win_row_parity),
     .noise_offset     (noise_offset),
     .noise_slope      (noise_slope),
     .weak_threshold   (weak_threshold),
@@ -257,6 +263,7 @@ module knot_msr
     .win_valid        (analysis_win_valid),
     .win_pixels       (analysis_win_pixels),
     .win_tag          (analysis_win_tag),
+    .win_row_parity   (analysis_win_row_parity),
     .noise_offset     (noise_offset),
     .noise_slope      (noise_slope),
     .weak_threshold   (weak_threshold),

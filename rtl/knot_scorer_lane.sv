@@ -7,6 +7,7 @@ module knot_scorer_lane #(
   input  logic          win_valid,
   input  logic [1007:0] win_pixels,
   input  logic [15:0]   win_tag,
+  input  logic [26:0]   win_row_parity,  // copies of win_tag[9]
   input  logic [191:0]  noise_offset,
   input  logic [127:0]  noise_slope,
   input  logic [7:0]    weak_threshold,
@@ -108,7 +109,9 @@ module knot_scorer_lane #(
     for (genvar m = 0; m < 3; m++) begin : column
       localparam int CENTER = 2 + m;
 
-      logic        site_parity [3];
+      logic        green_parity [3];
+      logic        a_parity [3];
+      logic        b_parity [3];
       logic [13:0] green_x [3];
       logic [13:0] green_y [3];
       logic [13:0] center_a [3];
@@ -148,15 +151,17 @@ module knot_scorer_lane #(
       // the two chroma terms are summed as squares, so which is which never matters.
       always_comb begin
         for (int i = 0; i < 3; i++) begin
-          site_parity[i] = win_tag[9] ^ (i != 1) ^ CENTER[0];
-          green_x[i] = sample(win_pixels, i, CENTER, site_parity[i] ? 2'd0 : 2'd1);
-          green_y[i] = sample(win_pixels, i, CENTER, site_parity[i] ? 2'd2 : 2'd3);
-          center_a[i] = sample(win_pixels, i, CENTER, site_parity[i] ? 2'd1 : 2'd0);
-          left_a[i] = sample(win_pixels, i, CENTER - 1, site_parity[i] ? 2'd0 : 2'd1);
-          right_a[i] = sample(win_pixels, i, CENTER + 1, site_parity[i] ? 2'd0 : 2'd1);
-          center_b[i] = sample(win_pixels, i, CENTER, site_parity[i] ? 2'd3 : 2'd2);
-          left_b[i] = sample(win_pixels, i, CENTER - 1, site_parity[i] ? 2'd2 : 2'd3);
-          right_b[i] = sample(win_pixels, i, CENTER + 1, site_parity[i] ? 2'd2 : 2'd3);
+          green_parity[i] = win_row_parity[9 * m + 3 * i] ^ (i != 1) ^ CENTER[0];
+          a_parity[i] = win_row_parity[9 * m + 3 * i + 1] ^ (i != 1) ^ CENTER[0];
+          b_parity[i] = win_row_parity[9 * m + 3 * i + 2] ^ (i != 1) ^ CENTER[0];
+          green_x[i] = sample(win_pixels, i, CENTER, green_parity[i] ? 2'd0 : 2'd1);
+          green_y[i] = sample(win_pixels, i, CENTER, green_parity[i] ? 2'd2 : 2'd3);
+          center_a[i] = sample(win_pixels, i, CENTER, a_parity[i] ? 2'd1 : 2'd0);
+          left_a[i] = sample(win_pixels, i, CENTER - 1, a_parity[i] ? 2'd0 : 2'd1);
+          right_a[i] = sample(win_pixels, i, CENTER + 1, a_parity[i] ? 2'd0 : 2'd1);
+          center_b[i] = sample(win_pixels, i, CENTER, b_parity[i] ? 2'd3 : 2'd2);
+          left_b[i] = sample(win_pixels, i, CENTER - 1, b_parity[i] ? 2'd2 : 2'd3);
+          right_b[i] = sample(win_pixels, i, CENTER + 1, b_parity[i] ? 2'd2 : 2'd3);
           green_difference[i] = 15'(green_x[i]) - 15'(green_y[i]);
           chroma_a[i] = 17'({center_a[i], 1'b0}) - 17'(left_a[i]) - 17'(right_a[i]);
           chroma_b[i] = 17'({center_b[i], 1'b0}) - 17'(left_b[i]) - 17'(right_b[i]);
