@@ -13,6 +13,7 @@ First placement, flat       placed     -197.7 ps   -121.0 ns   -2.2 ps     0    
 Flat synthesis              placed     -179.6 ps   -179.8 ns   +0.2 ps     not run      --     12,759 um2, 52.3%
 Hierarchical synthesis      placed     -72.6 ps    -6.1 ns     -5.2 ps     not run      --     13,344 um2, 51.6%
 Hierarchical, later RTL     placed     -148.5 ps   -37.2 ns    -4.9 ps     0            --     13,338 um2, 51.8%
+Row parity copies           placed     +3.8 ps     0           -4.4 ps     not run      --     13,502 um2, 51.4%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before

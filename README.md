@@ -14,8 +14,11 @@ stream and a serial register ring on its own clock.
 
 ## Targets and results
 
-Figures come from commit 2d77183 unless a row says otherwise; the placed figures come from a clean checkout of that commit, run the way CI runs it (runs/port_paths.rst). The
-design is not signed off: the flow stops at global placement so far.
+Bench, mutant and coverage figures come from commit 2d77183, whose RTL
+differs from the current one only in the scorer's row-parity flops; the bench
+figures were measured again on commit e692635. Placement figures come from
+commit e692635 (runs/scorer_parity.rst). The design is not signed off: the
+flow stops at placement so far.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,10 +28,10 @@ design is not signed off: the flow stops at global placement so far.
 | Mutants caught, all modules | 26 of 30 | 26 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | 14 of 20 | 20 of 20 | `signoff --only mutants` |
 | RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Setup at SS, placed, 5% OCV, 30 ps uncertainty | 0 ps (this stage: -47 ps) | -148.5 ps (TNS -37.2 ns) | placement, hierarchical synthesis |
-| Utilization at the floorplan | 52% | 51.6% (51.8% placed) | floorplan check |
-| Aspect ratio | near 1.6:1 | 358.94 x 224.10 um core, 1.602:1 | floorplan check |
-| Synthesized cells | about 50,000 (limit 150,000) | 99,292 (LABEL_ENTRIES 32); 101,250 flat at 64 after the scorer lanes shared their sums; 119,425 flat at the first synthesis | synthesis |
+| Setup at SS, placed, 5% OCV, 30 ps uncertainty | 0 ps (this stage: -47 ps) | +3.8 ps (TNS 0) | placement, commit e692635 |
+| Utilization at the floorplan | 52% | 51.6% (51.4% placed) | floorplan check, commit e692635 |
+| Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | floorplan check, commit e692635 |
+| Synthesized cells | about 50,000 (limit 150,000) | 101,129 (LABEL_ENTRIES 32, commit e692635); 99,292 at commit 2d77183; 101,250 flat at 64 after the scorer lanes shared their sums; 119,425 flat at the first synthesis | synthesis |
 | Label table entries | 32 to 64 | 32 | |
 | Scan chains | 20 of at most 800 flops | not stitched yet | |
 | Clock insertion delay and skew | 350 ps, 80 ps | no tree yet | |
@@ -49,7 +52,6 @@ Closed:
   placement with the floorplan of the plan, checked in CI.
 
 Open:
-- placed setup slack is not yet within 5% of the period (see the table);
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - three scorer mutants (high bits of the noise sum, a chroma square and the
