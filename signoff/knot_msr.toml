@@ -22,3 +22,54 @@ sdc = ["constraints/capture.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis with SI on their own output, and the chains are stitched after placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan_mode bypasses both reset synchronizers, so in the test modes the resets are plain inputs timed on the scan clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asserted asynchronously and released through their domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_shift"]
+to = ["u_control.u_shift_sync.first"]
+reason = "the ring access request freezes the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.settings[0]"]
+to = ["u_control.u_run_sync.first"]
+reason = "the run bit reaches the core's control through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.idle", "u_labeler.label_overflow"]
+reason = "status bits reach the ring through two-flop synchronizers and load their chain positions while the ring is not shifting"
+
+# These flops hold only configuration (the reference shot's colour at the lane's column parity) and
+# share the lane clock gate of the other settings readers, but the structural search does not
+# trace their gate.
+[[crossing]]
+scheme = "static"
+from = ["u_ring.settings"]
+to = ["u_repair0.center_color_s1", "u_repair1.center_color_s1"]
+reason = "configuration held while the core is frozen, read by registers behind the repair lane clock gates, which open only after the synchronized ring_shift has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings"]
+reason = "configuration bits change only while the core is frozen, and every unit clock gate of the core opens only after the synchronized ring_shift has fallen"
