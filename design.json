@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=one_band",
+      "+test=one_band +case=extremes",
       "+test=ring",
       "+test=stop",
       "+test=core_reset",

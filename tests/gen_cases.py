@@ -701,13 +701,218 @@ def dense(rng):
     return strip, config, result
 
 
+# EXTREMES
+PROBE_ROWS = (2, 7, 12, 13)       # strong, noise and two chroma rows in each band
+STRONG_PROBES = 28
+STRONG_FIRST = 20
+STRONG_PITCH = 36
+STRONG_MARGIN = 1024
+NOISE_FIRST = 24
+NOISE_PITCH = 16
+NOISE_KINDS = (("below", 8192, 16383), ("above", 4096, 8191), ("below", 16384, 20414), ("above", 16384, 20414))
+CHROMA_FIRST = (24, 48)
+CHROMA_PITCH = 48
+CHROMA_TERMS = (1030, 1250)       # |d| >> 3, whose square lies in [2^20, 2^21)
+SQUARE_BIT = 1 << 20
+CORNERS = ((-1, -1), (-1, 1), (1, -1), (1, 1))
+
+
+def four_squares(value):
+    """Four squares that add up to value, largest first."""
+    for first in range(int(np.sqrt(value)), -1, -1):
+        for second in range(min(first, int(np.sqrt(value - first ** 2))), -1, -1):
+            for third in range(min(second, int(np.sqrt(value - first ** 2 - second ** 2))), -1, -1):
+                rest = value - first ** 2 - second ** 2 - third ** 2
+                fourth = int(np.sqrt(rest))
+                if fourth * fourth == rest and fourth <= third:
+                    return first, second, third, fourth
+    raise SystemExit(f"{value} is not a sum of four squares")
+
+
+def signed_term(rng, size):
+    """A g with |g| >> 2 equal to size, either sign and random low bits."""
+    return int(rng.choice((-1, 1))) * (4 * size + int(rng.integers(0, 4)))
+
+
+def tent(step):
+    """Heights of columns -4 to 4 of a tent whose tip has a second difference of 2 * step.
+
+    The slope halves in steps beyond the tip, so every other column bends by about step / 4.
+    """
+    drops = np.concatenate(([0], np.cumsum((step, 3 * step // 4, step // 2, step // 4))))
+    return drops[-1] - drops[np.abs(np.arange(-4, 5))]
+
+
+def flatten(picture, row, column, level):
+    picture.level[row - 2:row + 3, column - 3:column + 4] = level
+
+
+def extremes(rng):
+    config = km.default_config()
+    config.update(frame_bands=2, reference_shot=2, weak_threshold=219, strong_threshold=251,
+                  weight=[24, 88, 168, 256])
+    offsets = [256] * 4 + [int(v) for v in rng.integers(1024, 4096, 12)]
+    slopes = [8] * 4 + [int(v) for v in rng.integers(96, 256, 12)]
+    offsets[12:14] = [4095, 4095]
+    slopes[12:14] = [255, 255]
+    config["noise_offset"], config["noise_slope"] = offsets, slopes
+    rows = km.strip_rows(config)
+    weak, strong = config["weak_threshold"], config["strong_threshold"]
+    scale = np.arange(FULL_SCALE + 1)
+    noise = km.noise(scale, config)
+
+    def level_for(low, high, swing=0):
+        usable = (noise >= low) & (noise <= high) & (scale > swing) & (scale < FULL_SCALE - swing)
+        require(usable.any(), f"no level with noise in [{low}, {high}] and room for {swing}")
+        return int(rng.choice(scale[usable]))
+
+    def variance_at(row, column):
+        return 16 * int(noise[picture.level[row, column]])
+
+    # quiet background, flat along rows and different from row to row, with both ends of the scale in every shot
+    red = np.repeat(rng.integers(500, FULL_SCALE - 500, (rows, 1)), km.WIDTH, axis=1)
+    blue = np.repeat(rng.integers(500, FULL_SCALE - 500, (rows, 1)), km.WIDTH, axis=1)
+    red[0:2] = [[0], [FULL_SCALE]]
+    blue[0:2] = [[FULL_SCALE], [0]]
+    red[-2:] = [[FULL_SCALE], [0]]
+    blue[-2:] = [[0], [FULL_SCALE]]
+    level = rng.integers(200, 4000, (rows, km.WIDTH))
+    picture = Picture(red, blue, level, rng.integers(-3, 4, (rows, km.WIDTH)))
+
+    strong_probes, noise_probes, chroma_probes = [], [], []
+    for top in range(0, rows, km.BAND_ROWS):
+        band = top // km.BAND_ROWS
+        strong_row, noise_row = top + PROBE_ROWS[0], top + PROBE_ROWS[1]
+
+        # strong probes: one pixel within STRONG_MARGIN of strong_threshold * V, V from 2^16 up
+        for k in range(STRONG_PROBES):
+            column = STRONG_FIRST + STRONG_PITCH * k + k % 2
+            above = (k // 2) % 2 == 0
+            low = 4096 * ((k + k // 4) % 4 + 1)
+            high = min(low + 4095, int(noise.max()))
+            flatten(picture, strong_row, column, level_for(low, high, 2 * int(np.sqrt(strong * high / 4)) + 4))
+            limit = strong * variance_at(strong_row, column)
+            size = int(np.sqrt((limit - STRONG_MARGIN) / 64))
+            margin = int(rng.integers(1, STRONG_MARGIN + 1) if above else rng.integers(1 - STRONG_MARGIN, 1))
+            margin -= (limit + margin - 64 * size * size) % 16
+            margin += 16 if above and margin < 1 else 0
+            corners = four_squares((limit + margin - 64 * size * size) // 16)
+            picture.g[strong_row, column] = signed_term(rng, size)
+            for (dy, dx), corner in zip(CORNERS, rng.permutation(corners)):
+                picture.g[strong_row + dy, column + dx] = signed_term(rng, int(corner))
+            strong_probes.append((strong_row, column, margin))
+
+        # noise probes: a strong center beside a pixel just off the weak threshold
+        for k in range((km.WIDTH - 2 * NOISE_FIRST) // NOISE_PITCH + 1):
+            center = NOISE_FIRST + NOISE_PITCH * k + (k // 4) % 2
+            side = 1 if k % 2 == 0 else -1
+            kind, low, high = NOISE_KINDS[(k // 2) % len(NOISE_KINDS)]
+            flatten(picture, noise_row, center, level_for(low, high, 2 * int(np.sqrt(1.25 * strong * high / 4)) + 8))
+            variance = variance_at(noise_row, center)
+            center_size = int(np.ceil(np.sqrt(1.25 * strong * variance / 64)))
+            base = 32 * center_size ** 2 - weak * variance
+            size = int(np.sqrt(-base / 64))
+            size -= base + 64 * size * size > 0
+            size += kind == "above"
+            picture.g[noise_row, center] = signed_term(rng, center_size)
+            picture.g[noise_row, center + side] = signed_term(rng, size)
+            noise_probes.append((noise_row, center, center + side, kind))
+
+        # chroma probes: one red or blue second difference whose square lies in [2^20, 2^21)
+        for half, first in enumerate(CHROMA_FIRST):
+            row = top + PROBE_ROWS[2 + half]
+            for color, plane in enumerate((picture.red, picture.blue)):
+                peaks = (half + color + band) % 2 == 0
+                centers = range(first + CHROMA_PITCH * color, km.WIDTH - 16, 2 * CHROMA_PITCH)
+                tents = [(c + i % 2, 4 * int(rng.integers(*CHROMA_TERMS)) + int(rng.integers(0, 4)))
+                         for i, c in enumerate(centers)]
+                foot = max(tent(step).max() for _, step in tents)
+                plane[row, :] = FULL_SCALE - foot if peaks else foot
+                for column, step in tents:
+                    plane[row, column - 4:column + 5] += tent(step) if peaks else -tent(step)
+                    chroma_probes.append((row, column, color))
+
+    # chroma probe levels from the scores, which do not depend on the levels
+    _, energy, _ = km.score(picture.strip(), config)
+    for row, column, _ in chroma_probes:
+        lowest, highest = 0, (16 * int(energy[row, column]) - 1) // strong
+        for dy, dx in CORNERS + ((-1, 0), (1, 0), (0, -1), (0, 1)):
+            weight = (2 - abs(dy)) * (2 - abs(dx))
+            score = 16 * int(energy[row + dy, column + dx])
+            lowest = max(lowest, -(-(score - 16 * weight * SQUARE_BIT) // weak))
+            highest = min(highest, (score - 1) // weak)
+        flatten(picture, row, column, level_for(-(-lowest // 16), highest // 16))
+
+    require(picture.fits().all(), "green samples out of range")
+    strip = picture.strip()
+    result = km.run_strip(strip, config)
+    describe("extremes", config, result, [])
+    classes, energy, variance, kept = result["classes"], result["energy"], result["variance"], result["kept"]
+    region, openings = result["region"], result["openings"]
+    strong_margin = 16 * energy - strong * variance
+    weak_margin = 16 * energy - weak * variance
+
+    # a weight change shows at every probe pixel
+    rebuilt, _ = km.repair(strip, np.full(classes.shape, 3), dict(config, weight=[256] * 4))
+    shows = np.abs(rebuilt - km.composite(strip)).max(axis=2) >= 1024
+
+    # strong probes: alone in their own label entry, decided by the margin alone
+    for row, column, margin in strong_probes:
+        top = row - row % km.BAND_ROWS
+        members = region[top:top + km.BAND_ROWS] == region[row, column]
+        require(strong_margin[row, column] == margin and abs(margin) <= STRONG_MARGIN + 16,
+                f"strong probe at {row}, {column} is off its margin")
+        require(np.count_nonzero(members) == 1 and openings[row, column] < km.LABEL_ENTRIES - 1,
+                f"strong probe at {row}, {column} is not a region of its own")
+        require(kept[row, column] == (margin > 0) and shows[row, column], f"strong probe at {row}, {column} does not show")
+    values = [int(variance[row, column]) for row, column, _ in strong_probes]
+    print(f"  {len(strong_probes)} strong probes, V from {min(values)} to {max(values)}, "
+          f"{sum(margin > 0 for *_, margin in strong_probes)} kept")
+
+    # noise probes: the pixel beside a strong center moves across the weak threshold when n loses or gains
+    # its bit 13, whichever term of V that is
+    for row, center, column, kind in noise_probes:
+        n = int(variance[row, column]) // 16
+        reach = weak * 8192
+        require(classes[row, center] == km.STRONG and kept[row, center], f"noise probe at {row}, {center} has no strong center")
+        if kind == "below":
+            require(-reach < weak_margin[row, column] <= 0 and n & 8192 if n < 16384 else n >= 16384,
+                    f"noise probe at {row}, {column} is not just below the weak threshold")
+        else:
+            require(0 < weak_margin[row, column] <= reach and not n & 8192,
+                    f"noise probe at {row}, {column} is not just above the weak threshold")
+        require(shows[row, column], f"noise probe at {row}, {column} does not show")
+    print(f"  {len(noise_probes)} noise probes, n from {min(int(variance[r, c]) // 16 for r, _, c, _ in noise_probes)} "
+          f"to {max(int(variance[r, c]) // 16 for r, _, c, _ in noise_probes)}")
+
+    # chroma probes: every neighbour falls to still without the square's bit 20
+    red, _, _, blue = km.color_planes(strip)
+    for row, column, color in chroma_probes:
+        plane = (red, blue)[color][row]
+        term = abs(2 * int(plane[column]) - int(plane[column - 1]) - int(plane[column + 1])) >> 3
+        require(SQUARE_BIT <= term * term < 2 * SQUARE_BIT, f"chroma probe at {row}, {column} has the term {term}")
+        require(classes[row, column] == km.STRONG, f"chroma probe at {row}, {column} is not strong")
+        for dy, dx in CORNERS + ((-1, 0), (1, 0), (0, -1), (0, 1)):
+            weight = (2 - abs(dy)) * (2 - abs(dx))
+            y, x = row + dy, column + dx
+            require(kept[y, x] and 0 < weak_margin[y, x] <= 16 * weight * SQUARE_BIT and shows[y, x],
+                    f"chroma probe at {row}, {column} has a neighbour off its margin")
+    parities = {(row % 2, column % 2, color) for row, column, color in chroma_probes}
+    require(len(parities) == 8, "chroma probes miss a row parity, column parity or color")
+    print(f"  {len(chroma_probes)} chroma probes")
+
+    require(all(strip[:, :, s].min() == 0 and strip[:, :, s].max() == FULL_SCALE for s in range(4)),
+            "a shot does not reach both ends of the scale")
+    return strip, config, result
+
+
 # MAIN
 def main():
     start = time.time()
     target = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
     rng = np.random.default_rng(SEED)
     for name, build in (("workload", workload), ("overflow", overflow), ("edges", edges), ("quiet", quiet),
-                        ("dense", dense)):
+                        ("dense", dense), ("extremes", extremes)):
         strip, config, result = build(rng)
         km.write_case(target / name, strip, config, result)
     print(f"generated in {time.time() - start:.1f} s")
