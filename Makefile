@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
+IVERILOG  ?= iverilog
+VVP       ?= vvp
 
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
@@ -22,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place checks early report congestion image ci clean
+.PHONY: all synth floorplan place checks early report congestion image xsim ci clean
 all: place
 
 # INPUT STAMPS
@@ -95,6 +97,20 @@ congestion: $(PLACED)
 image: $(PLACED)
 	ODB=$(PLACED) MAP=$(BUILD)/placed.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
 	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/placed.map -rd image=$(BUILD)/placed.png -rd width=1600
+
+# FOUR-STATE SIMULATION
+# Icarus from flops at X through both resets and one strip on both streams. The bench's own
+# SRAM model stands in for the kit's, which ORs a write into the old word.
+XSIM       = build/xsim
+XSIM_RTL   = rtl/knot_pkg.sv $(filter-out rtl/knot_pkg.sv,$(RTL))
+XSIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xsim:
+	mkdir -p $(XSIM)
+	$(IVERILOG) -g2012 -o $(XSIM)/xsim.vvp -s knot_msr_xsim_tb tb/xsim/knot_msr_xsim_tb.sv tb/xsim/fakeram_256x128.v \
+	  $(XSIM_RTL) $(XSIM_CELLS) > $(XSIM)/compile.log 2>&1 || { cat $(XSIM)/compile.log; exit 1; }
+	timeout 120 $(VVP) -n $(XSIM)/xsim.vvp | tee $(XSIM)/xsim.log
+	tail -n 2 $(XSIM)/xsim.log | grep -qx 'XSIM PASS'
 
 # CONTINUOUS INTEGRATION
 ci:
