@@ -114,7 +114,7 @@ xsim:
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) checks
