@@ -22,9 +22,9 @@ design is not signed off: the flow stops at global placement so far.
 | Band period at the output | at most 8,448 cycles | 8,193 | bench `workload` |
 | Repair latency | at most 525 cycles | 525 | bench `workload` |
 | Bench runs on the RTL | all pass | 12 of 12 | `signoff --only bench` |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | `signoff --only mutants` |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (commit c89a133) | `signoff --only mutants` |
 | Mutants caught, control logic | 14 of 20 | 20 of 20 | `signoff --only mutants` |
-| RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
+| RTL line and branch coverage | 90% | lines 958 of 958, branches 327 of 328 (commit c3ffcbc) | `signoff --only coverage` |
 | Setup at SS, placed, 5% OCV, 30 ps uncertainty | 0 ps (this stage: -47 ps) | -148.5 ps (TNS -37.2 ns) | placement, hierarchical synthesis |
 | Utilization at the floorplan | 52% | 51.6% (51.8% placed) | floorplan check |
 | Aspect ratio | near 1.6:1 | 358.94 x 224.10 um core, 1.602:1 | floorplan check |
@@ -44,7 +44,8 @@ Closed:
 - the bit-exact reference model (`model/knot_model.py`) and its generated
   test cases (`tests/cases`, made by `tests/gen_cases.py`);
 - the full RTL, with the self-checking testbench passing all twelve runs,
-  mutants and coverage above their bars;
+  mutants and coverage above their bars, and no handshake output or
+  `ring_out` unknown after the resets in a four-state simulation;
 - constraints for `func`, `shift` and `capture`, and the flow through global
   placement with the floorplan of the plan, checked in CI.
 
@@ -52,25 +53,27 @@ Open:
 - placed setup slack is not yet within 5% of the period (see the table);
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
-- three scorer mutants (high bits of the noise sum, a chroma square and the
-  strong limit) survive the bench, because no case drives those bits near a
-  threshold, and one mutant of the grower's clock-gate enable survives that
-  we believe has no effect at the ports (not proved);
-- scan stitching, the clock tree, routing, GDS, the four-state and
-  scan-shift simulations, and the full sign-off run.
+- one mutant of the grower's clock-gate enable survives. It changes only
+  the grower's clock power while idle, as argued flop by flop in
+  `tests/cases/README.rst` (not proved);
+- the four-state simulation covers the RTL only (`runs/xsim.rst`), not the
+  netlist;
+- scan stitching, the clock tree, routing, GDS, the scan-shift simulation,
+  and the full sign-off run.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, Python 3 with
-NumPy, and GNU make.
+NumPy, Icarus Verilog 13 for `make xsim`, and GNU make.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks |
+| `make ci` | The test command: lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks |
+| `make xsim` | Four-state Icarus simulation of the RTL from flops at X (`runs/xsim.rst`) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make image` | The layout picture of the placed design |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
