@@ -864,19 +864,21 @@ def extremes(rng):
                 f"strong probe at {row}, {column} is off its margin")
         require(np.count_nonzero(members) == 1 and openings[row, column] < km.LABEL_ENTRIES - 1,
                 f"strong probe at {row}, {column} is not a region of its own")
-        require(kept[row, column] == (margin > 0) and shows[row, column], f"strong probe at {row}, {column} does not show")
+        require(kept[row, column] == (margin > 0) and shows[row, column],
+                f"strong probe at {row}, {column} does not show")
     values = [int(variance[row, column]) for row, column, _ in strong_probes]
     print(f"  {len(strong_probes)} strong probes, V from {min(values)} to {max(values)}, "
           f"{sum(margin > 0 for *_, margin in strong_probes)} kept")
 
-    # noise probes: the pixel beside a strong center moves across the weak threshold when n loses or gains
-    # its bit 13, whichever term of V that is
+    # noise probes: the pixel beside a strong center crosses the weak threshold when one term of V loses
+    # bit 13 (or 14) of n, or gains bit 13
+    reach = weak * 8192
     for row, center, column, kind in noise_probes:
         n = int(variance[row, column]) // 16
-        reach = weak * 8192
-        require(classes[row, center] == km.STRONG and kept[row, center], f"noise probe at {row}, {center} has no strong center")
+        require(classes[row, center] == km.STRONG and kept[row, center],
+                f"noise probe at {row}, {center} has no strong center")
         if kind == "below":
-            require(-reach < weak_margin[row, column] <= 0 and n & 8192 if n < 16384 else n >= 16384,
+            require(-reach < weak_margin[row, column] <= 0 and n >= 8192,
                     f"noise probe at {row}, {column} is not just below the weak threshold")
         else:
             require(0 < weak_margin[row, column] <= reach and not n & 8192,
