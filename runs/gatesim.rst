@@ -31,8 +31,8 @@ Total                                   177 s
 
 One start of all twelve runs is 60 s of simulation on the netlist, against
 6 s on the RTL. The slowest runs, ``dense`` and ``stalls``, take up to 10 s.
-The final
-netlist adds scan flops and buffers, so we expect a similar time for it.
+The final netlist adds scan flops and buffers, so we expect a similar time
+for it.
 
 The netlist in the cache may be older than the latest RTL commit. It
 passes the bench, including the ``extremes`` case.
