@@ -35,7 +35,20 @@ set floorplan_utilization [utilization [[$floorplan getChip] getBlock]]
 verdict [expr {abs($floorplan_utilization - 100 * $::knot(utilization)) <= 1.0}] utilization \
   [format "%.1f%% at the floorplan, target %.0f%%" $floorplan_utilization [expr {100 * $::knot(utilization)}]]
 
-read_db $::env(PLACED_ODB)
+# LAYOUT UNDER CHECK
+# CI checks the placed database. On the final database the routed wires are checked too.
+if {[info exists ::env(FINAL_ODB)] == [info exists ::env(PLACED_ODB)]} {
+  puts "ERROR set exactly one of PLACED_ODB and FINAL_ODB"
+  exit 2
+}
+set final [info exists ::env(FINAL_ODB)]
+set layout [expr {$final ? $::env(FINAL_ODB) : $::env(PLACED_ODB)}]
+if {![file readable $layout]} {
+  puts "ERROR cannot read $layout"
+  exit 2
+}
+puts "INFO checking [expr {$final ? {the final} : {the placed}}] database $layout"
+read_db $layout
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -48,7 +61,7 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $::knot(aspect)) <= 0.05}] aspect \
   [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
-puts [format "INFO placed utilization %.1f%%" [utilization $block]]
+puts [format "INFO %s utilization %.1f%%" [expr {$final ? "final" : "placed"}] [utilization $block]]
 
 # MACROS
 set macros {}
@@ -171,19 +184,35 @@ set config [read [open [file join [file dirname [info script]] .. flow config.mk
 regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer
 verdict [expr {[info exists top_layer] && $top_layer eq "M7"}] routing_layers "signals up to [expr {[info exists top_layer] ? $top_layer : {unset}}]"
 
+set upper_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [scan [$layer getName] M%d] > 7} { lappend upper_layers $layer }
+}
 set upper {}
+set routed 0
+set unrouted 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach wire [$net getSWires] { lappend upper [$net getName] }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[scan [[$shape getTechLayer] getName] M%d] > 7} { lappend upper [$net getName]; break }
-    }
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    continue
+  }
+  incr routed
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    if {[$decoder getLayer] in $upper_layers} { lappend upper [$net getName]; break }
   }
 }
-verdict [expr {[llength $upper] == 0}] signal_layers "[llength $upper] signal nets above M7"
+verdict [expr {[llength $upper] == 0}] signal_layers \
+  "[llength $upper] signal nets above M7[expr {[llength $upper] ? ", first [lindex $upper 0]" : ""}]"
+
+# A final database without wires would pass the layer check unseen.
+if {$final} {
+  verdict [expr {$routed > 0 && $unrouted == 0}] signal_routing "$routed signal nets routed, $unrouted with two or more pins unrouted"
+}
 
 # SUPPLIES
 foreach supply {VDD VSS} {
@@ -208,6 +237,46 @@ foreach supply {VDD VSS} {
   set connected [expr {![catch {check_power_grid -net $supply} message]}]
   verdict $connected "grid $supply reaches every pin" [expr {$connected ? "check_power_grid is clean" : $message}]
 }
+
+# POWER SOURCES
+# Every feed point of the drop analysis lies on a strap of its own rail.
+set sources_file [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCES) :
+  [file join [file dirname [info script]] .. signoff knot_msr.sources.toml]}]
+set rail ""
+set feeds {}
+foreach line [split [read [open $sources_file]] \n] {
+  if {[regexp {^sources\.(\w+) = \[} $line -> rail]} continue
+  if {[regexp {^\s*\["(\w+)", ([-\d.]+), ([-\d.]+)\]} $line -> layer x y]} {
+    lappend feeds [list $rail $layer [expr {round($x * 1000)}] [expr {round($y * 1000)}]]
+  }
+}
+set layers [lsort -unique [lmap feed $feeds { lindex $feed 1 }]]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} continue
+      lappend straps [list [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+array set points {VDD 0 VSS 0}
+set stray {}
+foreach feed $feeds {
+  lassign $feed rail layer x y
+  incr points($rail)
+  set owner ""
+  foreach strap $straps {
+    lassign $strap net strap_layer left bottom right top
+    if {$strap_layer eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { set owner $net }
+  }
+  if {$owner ne $rail} {
+    lappend stray "$rail [format {%.3f %.3f} [um $x] [um $y]] on [expr {$owner eq {} ? {no strap} : $owner}]"
+  }
+}
+verdict [expr {$points(VDD) > 0 && $points(VSS) > 0 && [llength $stray] == 0}] power_sources \
+  "$points(VDD) VDD and $points(VSS) VSS feed points, [llength $stray] off their rail's straps[expr {[llength $stray] ? ", first [lindex $stray 0]" : ""}]"
 
 # SCAN FLOPS
 # Every flop but the reset synchronizers is a scan flop whose enable comes from scan_en,

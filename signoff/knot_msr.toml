@@ -1,4 +1,4 @@
-include = "signoff/knot_msr.limits.toml"
+include = ["signoff/knot_msr.limits.toml", "signoff/knot_msr.sources.toml"]
 design = "design.json"
 
 [files]
