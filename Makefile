@@ -103,6 +103,51 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 
+# SIGN-OFF
+# A whole run from a clean checkout: the flow to the final database, the sign-off command in every
+# mode, then the project's own checks. Every step runs to its end, and the summary holds each miss
+# to signoff/pending (build/signoff/summary.txt).
+FINAL      = $(RESULTS)/6_final.odb
+OWN        = build/signoff/own
+SOURCES    = signoff/knot_msr.sources.toml
+PARASITICS = build/signoff/knot_msr/parasitics
+OWN_CHECKS = scan_sim xsim clock_report vt_share floorplan_final
+
+.PHONY: signoff sources clock_report vt_share floorplan_final
+
+signoff: $(FINAL)
+	mkdir -p $(OWN)
+	rm -f $(OWN)/*.log $(OWN)/*.status
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES=$(OWN)/sources.toml \
+	  $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+	cmp $(OWN)/sources.toml $(SOURCES) || { echo "$(SOURCES) does not follow this floorplan: run make sources and commit it"; exit 1; }
+	$(SIGNOFF) run signoff/knot_msr.toml 2>&1 | tee $(OWN)/signoff.log; echo $$? > $(OWN)/signoff.status
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; echo $$? > $(OWN)/$$check.status; \
+	  echo "$$check: exit $$(cat $(OWN)/$$check.status)"; \
+	done
+	python3 scripts/signoff_summary.py --report build/signoff/knot_msr/report.json --own $(OWN) \
+	  --checks '$(OWN_CHECKS)' --pending signoff/pending --summary build/signoff/summary.txt \
+	  --proposed build/signoff/pending.proposed
+
+# Feed points of the drop analysis, generated from the floorplan's M9 straps and committed.
+sources: $(RESULTS)/2_floorplan.odb
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES=$(SOURCES) $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+# Signoff's own extraction is used where a run left it, else the flow's.
+clock_report: $(FINAL)
+	slow=$(PARASITICS)/SS.spef; fast=$(PARASITICS)/FF.spef; \
+	[ -f $$slow ] || slow=$(RESULTS)/6_final.spef; [ -f $$fast ] || fast=$(RESULTS)/6_final.spef; \
+	echo "parasitics: slow $$slow, fast $$fast"; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  ODB=$(CURDIR)/$(FINAL) SDC=constraints/func.sdc SLOW_SPEF=$$slow FAST_SPEF=$$fast
+
+vt_share: $(FINAL)
+	ODB=$(FINAL) $(OPENROAD) -no_init -exit scripts/vt_share.tcl
+
+floorplan_final: $(FINAL)
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FINAL_ODB=$(FINAL) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
 clean:
 	rm -rf $(BUILD)
 
