@@ -244,12 +244,19 @@ set sources_file [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCE
   [file join [file dirname [info script]] .. signoff knot_msr.sources.toml]}]
 set rail ""
 set feeds {}
+set unread {}
 foreach line [split [read [open $sources_file]] \n] {
-  if {[regexp {^sources\.(\w+) = \[} $line -> rail]} continue
-  if {[regexp {^\s*\["(\w+)", ([-\d.]+), ([-\d.]+)\]} $line -> layer x y]} {
+  if {[regexp {^sources\.(\w+) = \[$} $line -> rail]} continue
+  if {$rail eq ""} continue
+  if {[regexp {^\s*\["(\w+)", ([-\d.]+), ([-\d.]+)\],?$} $line -> layer x y]} {
     lappend feeds [list $rail $layer [expr {round($x * 1000)}] [expr {round($y * 1000)}]]
+  } elseif {$line eq "\]"} {
+    set rail ""
+  } else {
+    lappend unread $line
   }
 }
+if {[llength $unread]} { verdict 0 power_sources "[llength $unread] unread lines in $sources_file, first [lindex $unread 0]" }
 set layers [lsort -unique [lmap feed $feeds { lindex $feed 1 }]]
 set straps {}
 foreach net [$block getNets] {
