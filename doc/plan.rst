@@ -388,7 +388,10 @@ design to these rules: utilization at the floorplan within one point of
 52%, aspect within 0.05 of 1.6, macro orientation, grid and group, pin
 channels of at least 14 um, abutted backs, no cell inside a macro halo, pin
 edges and distances, routing layers, supply straps and connections, and
-scan flops. Scan chains are not stitched yet.
+scan flops. Scan chains are not stitched yet. The same check runs on the
+final database, where every signal net must also be routed, with no wire
+above M7, and every feed point of the drop analysis must lie on a strap of
+its own rail.
 
 Clock tree
 ----------
@@ -442,5 +445,12 @@ because pdngen's own pitch breaks the kit's via spacing.
 The drop limit is 2.5% on each rail, with 3 mW for each macro and each
 rail fed at points on its M9 straps on the 50 um bump pitch of the chip
 grid above. M9 is thin, so one feed point for each bump overstates the
-drop: the sign-off sources are points along the straps under each bump. M8 and M9 have no resistance in the flow's layer data, so the flow's
+drop: the sign-off sources are points along the straps under each bump.
+Each rail has a square array of bumps at 50 um. The VSS array is offset
+from the VDD array by half a pitch in both directions, and the two lie
+symmetrically about the centre of the die. The chip grid gives no pad size
+yet, so we assume a 16 um pad, which covers one or two straps of its rail,
+and place a feed point every 4 um along each of them
+(``scripts/power_sources.tcl``, ``make sources``).
+M8 and M9 have no resistance in the flow's layer data, so the flow's
 own drop analysis needs ``set_layer_rc`` for both.

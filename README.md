@@ -73,6 +73,8 @@ NumPy, and GNU make.
 | `make ci` | The test command: lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make image` | The layout picture of the placed design |
+| `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` |
+| `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
