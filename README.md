@@ -32,7 +32,7 @@ design is not signed off: the flow stops at global placement so far.
 | Label table entries | 32 to 64 | 32 | |
 | Scan chains | 20 of at most 800 flops | not stitched yet | |
 | Clock insertion delay and skew | 350 ps, 80 ps | no tree yet | |
-| SLVT share | at most 28% of cells | not measured yet | |
+| SLVT share | at most 28% of cells | 15.0% placed, 15.8% after an early clock tree | `scripts/vt_share.tcl` (runs/own_checks.rst) |
 | Static IR drop | 2.5% per rail | not measured yet | |
 | DRC, LVS, hold, routing | clean | not run yet | |
 
