@@ -35,7 +35,7 @@ flow stops at placement so far.
 | Label table entries | 32 to 64 | 32 | |
 | Scan chains | 20 of at most 800 flops | not stitched yet | |
 | Clock insertion delay and skew | 350 ps, 80 ps | no tree yet | |
-| SLVT share | at most 28% of cells | not measured yet | |
+| SLVT share | at most 28% of cells | 15.0% placed, 15.8% after an early clock tree | `scripts/vt_share.tcl` (runs/own_checks.rst) |
 | Static IR drop | 2.5% per rail | not measured yet | |
 | DRC, LVS, hold, routing | clean | not run yet | |
 
@@ -78,6 +78,8 @@ NumPy, Icarus Verilog 13 for `make xsim`, and GNU make.
 | `make xsim` | Four-state Icarus simulation of the RTL from flops at X (`runs/xsim.rst`) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make image` | The layout picture of the placed design |
+| `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` |
+| `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
