@@ -42,6 +42,10 @@ export MAX_ROUTING_LAYER   = M7
 # PLACEMENT
 export PLACE_DENSITY       ?= 0.62
 export DONT_BUFFER_PORTS   = 0
+
+# Scan chains are stitched after global placement, so that the resizer buffers the new scan nets
+# and detailed placement legalizes the scan output buffers.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # CLOCK TREE
