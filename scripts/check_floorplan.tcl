@@ -238,5 +238,161 @@ foreach inst [$block getInsts] {
 verdict [expr {$plain == 0 && $unenabled == 0 && $scanned > 0}] scan_flops \
   "$scanned scan flops, $plain plain flops outside the reset synchronizers, $unenabled not enabled by scan_en"
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in port, through SI pins and any buffers or inverters that
+# repair added, to a scan_out port, and then held to the chain list that the stitching wrote.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set source ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set source $term } }
+    if {$source eq ""} { return "" }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan inputs and scan outputs reached from a net, each with the inversions on its way.
+proc scan_successors {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    if {$net eq "NULL"} continue
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} { lappend found [list port [$term getName] $inverted] }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {[string match INV* $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set first_stages 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match *_sync/first* [string map {\\ ""} [$inst getName]]]} {
+    incr first_stages
+  }
+}
+verdict [expr {$first_stages > 0}] synchronizer_stages "$first_stages scan flops are synchronizer first stages (*_sync/first*)"
+
+set stitched 0
+set core_lengths {}
+for {set index 0} {$index < 20} {incr index} {
+  set expected_clock [expr {$index < 19 ? "clk" : "ring_clk"}]
+  set limit [expr {$index < 19 ? 800 : 799}]
+  set problems {}
+  set order {}
+  set clocks {}
+  set inversions 0
+  set wire 0.0
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set point [list [um [[[$block findBTerm "scan_in\[$index\]"] getBBox] xMin]] 0.0]
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend problems "[llength $next] scan loads after position [llength $order]"
+      break
+    }
+    lassign [lindex $next 0] kind target inverted
+    incr inversions $inverted
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$index\]"} { lappend problems "ends on $target" }
+      set box [[$block findBTerm $target] getBBox]
+      set wire [expr {$wire + abs([um [$box xMin]] - [lindex $point 0]) + [lindex $point 1]}]
+      break
+    }
+    if {[info exists chain_of($target)]} {
+      lappend problems "[$target getName] is in chain $chain_of($target) already"
+      break
+    }
+    set chain_of($target) $index
+    lappend order $target
+    incr inversions
+    set next_point [centre $target]
+    set wire [expr {$wire + abs([lindex $next_point 0] - [lindex $point 0]) + abs([lindex $next_point 1] - [lindex $point 1])}]
+    set point $next_point
+    dict incr clocks [clock_port [[$target findITerm CLK] getNet]]
+    set net [[$target findITerm QN] getNet]
+  }
+  incr stitched [llength $order]
+  set traced($index) [list $expected_clock [llength $order] [expr {$inversions % 2}] \
+    [lmap inst $order { string map {\\ ""} [$inst getName] }]]
+
+  if {[dict keys $clocks] ne [list $expected_clock]} { lappend problems "clocks [join [dict keys $clocks] {, }], wanted $expected_clock" }
+  if {[llength $order] > $limit} { lappend problems "[llength $order] flops, limit $limit" }
+  if {[llength $order] && [string match *_sync/first* [string map {\\ ""} [[lindex $order end] getName]]]} {
+    lappend problems "ends on synchronizer stage [[lindex $order end] getName]"
+  }
+  if {$index < 19} { lappend core_lengths [llength $order] }
+  verdict [expr {[llength $problems] == 0}] "chain $index" [expr {[llength $problems] ? [join $problems {, }] : \
+    [format "%d flops on %s, %s, %.0f um port to port" [llength $order] $expected_clock \
+      [expr {$inversions % 2 ? "inverting" : "not inverting"}] $wire]}]
+}
+
+set mean [expr {double([tcl::mathop::+ {*}$core_lengths]) / [llength $core_lengths]}]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+verdict [expr {$longest - $mean <= 0.01 * $mean && $mean - $shortest <= 0.01 * $mean}] chain_balance \
+  [format "clk chains hold %d to %d flops, mean %.1f" $shortest $longest $mean]
+
+set scan_flops [llength [lmap inst [$block getInsts] { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]]
+verdict [expr {$stitched == $scan_flops}] chain_coverage "$stitched of $scan_flops scan flops in a chain"
+
+# The chain list feeds the shift simulation, so it must describe the database exactly.
+set chain_file [file join [file dirname $::env(PLACED_ODB)] scan_chains.txt]
+set listed_problems {}
+if {![file readable $chain_file]} {
+  lappend listed_problems "$chain_file is missing"
+} else {
+  set stream [open $chain_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+) ([01])$} $line -> index clock length inverting]} {
+      set listed($index) [list $clock $length $inverting {}]
+    } elseif {[regexp {^(\d+) (\S+)$} $line -> position name] && [info exists index]} {
+      lset listed($index) 3 end+1 $name
+    } elseif {$line ne "" && ![string match #* $line]} {
+      lappend listed_problems "unread line '$line'"
+      break
+    }
+  }
+  close $stream
+  for {set index 0} {$index < 20} {incr index} {
+    if {![info exists listed($index)]} {
+      lappend listed_problems "chain $index missing"
+    } elseif {$listed($index) ne $traced($index)} {
+      lassign $listed($index) clock length inverting
+      lappend listed_problems "chain $index listed as $length flops on $clock, inverting $inverting, traced as\
+        [lindex $traced($index) 1] flops, inverting [lindex $traced($index) 2]"
+    }
+  }
+}
+verdict [expr {[llength $listed_problems] == 0}] chain_list \
+  [expr {[llength $listed_problems] ? [join [lrange $listed_problems 0 4] {; }] : "[file tail $chain_file] matches the traced chains"}]
+
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
