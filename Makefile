@@ -96,6 +96,26 @@ image: $(PLACED)
 	ODB=$(PLACED) MAP=$(BUILD)/placed.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
 	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/placed.map -rd image=$(BUILD)/placed.png -rd width=1600
 
+# SCAN
+# Chains are stitched after global placement. The shift test and the shift timing check take the
+# placed database unless SCAN_ODB names a later one, with the chain list beside it.
+SCAN_ODB    ?= $(PLACED)
+SCAN_CHAINS ?= $(dir $(SCAN_ODB))scan_chains.txt
+SCAN_WORK    = $(BUILD)/scan
+
+$(eval $(call stamp,chains,flow/chains.tcl))
+$(RESULTS)/3_place.odb: $(STAMPS)/chains.sum
+
+.PHONY: scan_sim scan_timing
+scan_sim: $(SCAN_ODB)
+	mkdir -p $(SCAN_WORK)
+	ODB=$(SCAN_ODB) NETLIST=$(SCAN_WORK)/knot_msr.v $(OPENROAD) -no_init -exit scripts/write_netlist.tcl
+	python3 scripts/scan_sim.py --netlist $(SCAN_WORK)/knot_msr.v --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
+	  | tee $(SCAN_WORK)/scan_sim.log
+
+scan_timing: $(SCAN_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_shift.tcl RUN_LOG_NAME_STEM=check_shift ODB=$(CURDIR)/$(SCAN_ODB)
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,mutants
