@@ -35,8 +35,15 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # STREAMS AND SCAN
-set core_inputs [get_ports {analysis_valid analysis_data[*] repair_valid repair_data[*] out_ready scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {analysis_ready repair_ready out_valid out_data[*] scan_out[*]}]
+# Scan chains 0 to 18 shift on clk, and chain 19 on ring_clk, which times its ports.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [list analysis_valid analysis_data[*] repair_valid repair_data[*] out_ready scan_en scan_mode {*}$core_scan_in]]
+set core_outputs [get_ports [list analysis_ready repair_ready out_valid out_data[*] {*}$core_scan_out]]
 set input_budget [dict get {func 380 shift 4500 capture 4500} $mode]
 set output_budget [dict get {func 470 shift 4500 capture 4500} $mode]
 
@@ -44,6 +51,11 @@ set_input_delay {*}$core_clock -max $input_budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $output_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+set_input_delay {*}$ring_clock -max $input_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring_clock -max $output_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[19]}]
 
 # RING
 set_input_delay {*}$ring_clock -max 4500 [get_ports {ring_shift ring_in}]
