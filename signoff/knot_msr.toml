@@ -22,3 +22,10 @@ sdc = ["constraints/capture.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
