@@ -2,6 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::chain_lane_width 5.0   ;# um, two lanes at least per chain
+set hop_limit 10.0           ;# um, longer SI wires get a buffer
 
 proc scan_clock {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -130,9 +131,12 @@ if {$longest > 800 || [llength [lindex $chains end]] > 799} {
 }
 
 # STITCHING
-# SI of each flop moves from its own QN to the QN of the flop before it. The tie on each scan
-# output gives way to a buffer beside the last flop, which keeps the port's own net.
+# SI of each flop moves from its own QN to the QN of the flop before it. Where the two flops
+# stand more than hop_limit apart, a buffer beside the earlier flop drives the SI wire, because
+# that wire on QN slowed functional paths by up to 60 ps. The tie on each scan output gives way
+# to a buffer beside the last flop, which keeps the port's own net.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set hop_buffers 0
 set index 0
 foreach order $chains {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -141,11 +145,28 @@ foreach order $chains {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $port connect $net
   }
+  set previous ""
+  set position 0
   foreach inst $order {
+    if {$previous ne ""} {
+      lassign [centre $previous] from_x from_y
+      lassign [centre $inst] to_x to_y
+      if {abs($to_x - $from_x) + abs($to_y - $from_y) > $hop_limit} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_${index}_$position"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_hop_${index}_$position"]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$previous getLocation]
+        $buffer setPlacementStatus PLACED
+        incr hop_buffers
+      }
+    }
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $net
     set net [[$inst findITerm QN] getNet]
+    set previous $inst
+    incr position
   }
 
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -189,3 +210,4 @@ foreach order $chains {
   incr index
 }
 close $file
+utl::info FLW 946 "$hop_buffers scan wires longer than $hop_limit um buffered"
