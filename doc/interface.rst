@@ -45,6 +45,14 @@ output of the block is driven by a flip-flop.
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` are 0.
 
+In ``shift`` mode every chain moves one bit at each rising edge of its
+clock: chains 0 to 18 on ``clk`` and chain 19 on ``ring_clk``. Bit k of
+``scan_in[i]`` appears at ``scan_out[i]`` after L edges, where L is the
+length of chain i, and it appears complemented when L is odd, because the
+scan flops keep only an inverted output. The lengths, the order of the
+flops and the inversion of each chain are in the chain list that the flow
+writes beside the placed database (``scan_chains.txt``).
+
 Data
 ----
 

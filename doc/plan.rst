@@ -313,6 +313,46 @@ Mode         ``scan_en``   ``scan_mode``   Clocks
 ``capture``  0             1               both 10 ns
 ===========  ============  ==============  ======================================
 
+Scan chains
+-----------
+
+Every flop except the four of the two reset synchronizers is an ``SDFH``
+scan flop, with ``SE`` on ``scan_en``. The clock gates take ``scan_en`` as
+their test enable, so every scan flop sees its clock in ``shift``. The
+twenty chains are stitched by location after global placement
+(``flow/chains.tcl``):
+
+========  ============  ==========================================================
+Chain     Clock         Flops
+========  ============  ==========================================================
+0 to 18   ``clk``       Equal shares of the ``clk`` flops, in slabs from west to east
+19        ``ring_clk``  Every ``ring_clk`` flop, with room for the ECO's flop
+========  ============  ==========================================================
+
+* A chain may hold at most 800 flops, and chain 19 at most 799 before the
+  ECO.
+* Inside its slab a chain runs north and south in lanes about 5 um wide.
+  The number of lanes is even, so both ends of every chain lie at the south
+  edge, near the scan pins.
+* Where two neighbours in a chain stand more than 10 um apart, a buffer
+  beside the earlier flop drives the ``SI`` wire, so the chain adds at
+  most the wire of a short hop to a functional ``QN`` net.
+* A synchronizer's first stage is always followed in its chain by its own
+  second stage, so no chain ends on a first stage and a first stage feeds
+  nothing but its second stage.
+* ``SDFH`` has only ``QN``, so each flop holds the complement of its
+  neighbour and a chain of odd length inverts. We leave the inversion in the
+  chain and record it in the chain list rather than add inverters.
+* Each ``scan_out`` is driven by a buffer beside the last flop of its chain,
+  in place of the RTL's tie. Each ``scan_in`` goes straight to the first
+  ``SI``.
+
+The chain list (``scan_chains.txt``, beside the placed database) gives each
+chain's clock, length and inversion and its flops from ``scan_in`` on. The
+floorplan check traces the chains in the database and compares them with
+that list, and ``make scan_sim`` shifts a pseudo-random stream through every
+chain of the placed netlist.
+
 Floorplan
 ---------
 
@@ -387,8 +427,8 @@ The floorplan check (``scripts/check_floorplan.tcl``) holds the placed
 design to these rules: utilization at the floorplan within one point of
 52%, aspect within 0.05 of 1.6, macro orientation, grid and group, pin
 channels of at least 14 um, abutted backs, no cell inside a macro halo, pin
-edges and distances, routing layers, supply straps and connections, and
-scan flops. Scan chains are not stitched yet.
+edges and distances, routing layers, supply straps and connections, scan
+flops and the scan chains described above.
 
 Clock tree
 ----------

@@ -315,7 +315,8 @@ for {set index 0} {$index < 20} {incr index} {
   while {1} {
     set next [scan_successors $net]
     if {[llength $next] != 1} {
-      lappend problems "[llength $next] scan loads after position [llength $order]"
+      set source [expr {[llength $order] ? "position [expr {[llength $order] - 1}]" : "scan_in\[$index\]"}]
+      lappend problems "[llength $next] scan loads after $source"
       break
     }
     lassign [lindex $next 0] kind target inverted
