@@ -98,6 +98,7 @@ image: $(PLACED)
 	ODB=$(PLACED) MAP=$(BUILD)/placed.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
 	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/placed.map -rd image=$(BUILD)/placed.png -rd width=1600
 
+<<<<<<< HEAD
 # FOUR-STATE SIMULATION
 # Icarus from flops at X through both resets and one strip on both streams. The bench's own
 # SRAM model stands in for the kit's, which ORs a write into the old word.
@@ -111,6 +112,27 @@ xsim:
 	  $(XSIM_RTL) $(XSIM_CELLS) > $(XSIM)/compile.log 2>&1 || { cat $(XSIM)/compile.log; exit 1; }
 	timeout 120 $(VVP) -n $(XSIM)/xsim.vvp | tee $(XSIM)/xsim.log
 	tail -n 2 $(XSIM)/xsim.log | grep -qx 'XSIM PASS'
+=======
+# SCAN
+# Chains are stitched after global placement. The shift test and the shift timing check take the
+# placed database unless SCAN_ODB names a later one, with the chain list beside it.
+SCAN_ODB    ?= $(PLACED)
+SCAN_CHAINS ?= $(dir $(SCAN_ODB))scan_chains.txt
+SCAN_WORK    = $(BUILD)/scan
+
+$(eval $(call stamp,chains,flow/chains.tcl))
+$(RESULTS)/3_place.odb: $(STAMPS)/chains.sum
+
+.PHONY: scan_sim scan_timing
+scan_sim: $(SCAN_ODB)
+	mkdir -p $(SCAN_WORK)
+	ODB=$(SCAN_ODB) NETLIST=$(SCAN_WORK)/knot_msr.v $(OPENROAD) -no_init -exit scripts/write_netlist.tcl
+	python3 scripts/scan_sim.py --netlist $(SCAN_WORK)/knot_msr.v --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
+	  | tee $(SCAN_WORK)/scan_sim.log
+
+scan_timing: $(SCAN_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_shift.tcl RUN_LOG_NAME_STEM=check_shift ODB=$(CURDIR)/$(SCAN_ODB)
+>>>>>>> scan
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -28,7 +28,7 @@ name = "fakeram_256x128"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis with SI on their own output, and the chains are stitched after placement"
+reason = "scan flops are swapped in after synthesis with SI on their own output, the chains are stitched after global placement, and the RTL ties scan_out low"
 
 # CLOCK CROSSINGS
 [[crossing]]
