@@ -98,7 +98,6 @@ image: $(PLACED)
 	ODB=$(PLACED) MAP=$(BUILD)/placed.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
 	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/placed.map -rd image=$(BUILD)/placed.png -rd width=1600
 
-<<<<<<< HEAD
 # FOUR-STATE SIMULATION
 # Icarus from flops at X through both resets and one strip on both streams. The bench's own
 # SRAM model stands in for the kit's, which ORs a write into the old word.
@@ -112,7 +111,7 @@ xsim:
 	  $(XSIM_RTL) $(XSIM_CELLS) > $(XSIM)/compile.log 2>&1 || { cat $(XSIM)/compile.log; exit 1; }
 	timeout 120 $(VVP) -n $(XSIM)/xsim.vvp | tee $(XSIM)/xsim.log
 	tail -n 2 $(XSIM)/xsim.log | grep -qx 'XSIM PASS'
-=======
+
 # SCAN
 # Chains are stitched after global placement. The shift test and the shift timing check take the
 # placed database unless SCAN_ODB names a later one, with the chain list beside it.
@@ -132,7 +131,6 @@ scan_sim: $(SCAN_ODB)
 
 scan_timing: $(SCAN_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_shift.tcl RUN_LOG_NAME_STEM=check_shift ODB=$(CURDIR)/$(SCAN_ODB)
->>>>>>> scan
 
 # CONTINUOUS INTEGRATION
 ci:
