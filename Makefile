@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place checks early report congestion image ci clean
+.PHONY: all synth floorplan place cts grt route final checks early report congestion image ci clean
 all: place
 
 # INPUT STAMPS
@@ -37,6 +37,10 @@ $(eval $(call stamp,yosys,$(RTL) constraints/func.sdc flow/config.mk))
 $(eval $(call stamp,scan,flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,floorplan,flow/config.mk flow/setup.tcl flow/size.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl))
 $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))
+$(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
+$(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/report.tcl))
+$(eval $(call stamp,route,flow/config.mk))
+$(eval $(call stamp,final,flow/config.mk flow/final.mk flow/final.tcl flow/finished.tcl flow/report.tcl))
 
 # SRAM VIEW FOR THE FAST CORNER
 $(BUILD)/lib/fakeram_256x128_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -68,6 +72,34 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# GLOBAL ROUTE
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILLERS
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT AND VIEWS
+# The report step writes 6_final.odb, .def, .v and .spef together.
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # CHECKS
 # Constraints of every mode against the placed design, then the floorplan and scan targets.

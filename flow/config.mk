@@ -44,6 +44,12 @@ export PLACE_DENSITY       ?= 0.62
 export DONT_BUFFER_PORTS   = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export SKIP_REPORT_METRICS    = 1
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# LATER STAGES
+# Each stage from the clock tree on keeps its settings in a file of its own, so that a change
+# there reruns the flow from that stage and not from synthesis.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/grt.mk
+include $(FLOW_DIR)/final.mk
