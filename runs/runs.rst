@@ -14,6 +14,7 @@ Flat synthesis              placed     -179.6 ps   -179.8 ns   +0.2 ps     not r
 Hierarchical synthesis      placed     -72.6 ps    -6.1 ns     -5.2 ps     not run      --     13,344 um2, 51.6%
 Hierarchical, later RTL     placed     -148.5 ps   -37.2 ns    -4.9 ps     0            --     13,338 um2, 51.8%
 Row parity copies           placed     +3.8 ps     0           -4.4 ps     not run      --     13,502 um2, 51.4%
+Scan chains stitched        placed     +4.2 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
