@@ -1,10 +1,14 @@
 Runs
 ====
 
-Every run below went to global and detailed placement on ASAP7 with the
-full RTL, at the slow corner, with ideal clocks and placement parasitics.
-Hold is before the clock tree, so it only shows the macros' 50 ps hold
-against ideal clocks. DRC is not run before routing.
+The first four runs went to global and detailed placement on ASAP7 with
+the full RTL, at the slow corner, with ideal clocks and placement
+parasitics. Their hold is before the clock tree, so it only shows the
+macros' 50 ps hold against ideal clocks. The later runs continue from one
+placed database of an older RTL snapshot, with propagated clocks at SS and
+FF (runs/clock_tree.rst). Their WNS and TNS are at SS, where setup binds,
+and their hold is the worse of the two corners. DRC is not run before
+routing.
 
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 Run                         Stage      WNS         TNS         Hold WNS    GR overflow  DRC    Cells, utilization
@@ -13,6 +17,9 @@ First placement, flat       placed     -197.7 ps   -121.0 ns   -2.2 ps     0    
 Flat synthesis              placed     -179.6 ps   -179.8 ns   +0.2 ps     not run      --     12,759 um2, 52.3%
 Hierarchical synthesis      placed     -72.6 ps    -6.1 ns     -5.2 ps     not run      --     13,344 um2, 51.6%
 Hierarchical, later RTL     placed     -148.5 ps   -37.2 ns    -4.9 ps     0            --     13,338 um2, 51.8%
+Tree, root buffer           cts        -62.2 ps    -13.3 ns    +0.9 ps     --           --     seed placement
+Tree, leaf clusters 30      cts        -61.3 ps    -9.4 ns     +6.1 ps     --           --     seed placement
+Global route of that tree   grt        -108.3 ps   -27.5 ns    +10.0 ps    0            --     seed placement
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
