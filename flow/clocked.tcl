@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] report.tcl]
 
+global block taps
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -122,27 +123,47 @@ foreach inst [$block getInsts] {
   incr index
 }
 
-# Three rounds: each measures the buffer and its wire from the last tap and corrects the next.
-detailed_placement
-foreach round {1 2 3} {
+# Connect each buffer to the tap that its entry names, and measure the macros.
+proc connect_taps {key} {
+  global block taps
   dict for {name tap} $taps {
-    set net [$block findNet [pick_tap [dict get $tap candidates] [dict get $tap target] [dict get $tap offset]]]
-    set buffer [dict get $tap buffer]
-    set input [$buffer findITerm A]
+    set net [$block findNet [dict get $tap $key]]
+    set input [[dict get $tap buffer] findITerm A]
     if {[$input getNet] ne $net} {
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $net
     }
-    dict set taps $name tap [$net getName]
   }
   estimate_parasitics -placement
   dict for {name tap} $taps {
-    set macro_time [knot_clock_arrival [sta::find_pin $name/clk] clk]
-    set tap_time [dict get $tap candidates [dict get $tap tap]]
-    dict set taps $name offset [dict map {corner time} $macro_time { expr {$time - [dict get $tap_time $corner]} }]
-    dict set taps $name arrival $macro_time
+    dict set taps $name arrival [knot_clock_arrival [sta::find_pin $name/clk] clk]
   }
 }
+
+# Three rounds: each measures the buffer and its wire from the last tap and corrects the next.
+# The wire differs from tap to tap, so the best of the rounds is kept.
+detailed_placement
+foreach round {1 2 3} {
+  dict for {name tap} $taps {
+    dict set taps $name tap [pick_tap [dict get $tap candidates] [dict get $tap target] [dict get $tap offset]]
+  }
+  connect_taps tap
+  dict for {name tap} $taps {
+    set tap_time [dict get $tap candidates [dict get $tap tap]]
+    set offset {}
+    set cost 0.0
+    dict for {corner time} [dict get $tap arrival] {
+      dict set offset $corner [expr {$time - [dict get $tap_time $corner]}]
+      set cost [expr {max($cost, abs($time - [dict get $tap target $corner]))}]
+    }
+    dict set taps $name offset $offset
+    if {![dict exists $tap best_cost] || $cost < [dict get $tap best_cost]} {
+      dict set taps $name best [dict get $tap tap]
+      dict set taps $name best_cost $cost
+    }
+  }
+}
+connect_taps best
 
 dict for {name tap} $taps {
   dict for {corner time} [dict get $tap arrival] {
@@ -151,7 +172,7 @@ dict for {name tap} $taps {
       utl::warn FLW 945 [format "%s %s: clocked %.1f ps ahead of its registers" $name $corner $ahead]
     }
     utl::info FLW 944 [format "%s %s: tap %s, macro %.1f ps, %d registers at its pins %.1f to %.1f ps, ahead by %.1f ps" \
-      $name $corner [dict get $tap tap] $time [dict get $tap registers] [dict get $tap earliest $corner] \
+      $name $corner [dict get $tap best] $time [dict get $tap registers] [dict get $tap earliest $corner] \
       [dict get $tap latest $corner] $ahead]
   }
 }
