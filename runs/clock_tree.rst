@@ -107,11 +107,21 @@ Global route
 Global routing of the second tree's database, with signals on M2 to M7
 and an adjustment of 0.25 on every layer, had no overflow. M2 is the
 fullest layer at 21.4% (M3 18.4%, M6 18.5%), and the total wire length is
-860,172 um. With global-route parasitics, setup at SS read -108.2 ps
-(TNS -29.5 ns) before the stage's repair, again in scorer lane 1
-(``terms.column[1].level_s1[0][12]``). Repair reached no better WNS
-and added 1,379 hold buffers. The stage took about 30 minutes, of which
-repair took 16.
+860,172 um. Antenna repair with a ratio margin of 30 left no violation
+(the kit has no diode cell, so it repairs by layer jumps). With
+global-route parasitics, setup at SS read -108 ps before the stage's
+repair, and repair did not improve it. It added 1,379 hold buffers::
+
+  [INFO FLW-0950] grt slow: setup WNS -109.5 ps, TNS -27.4 ns, hold WNS 34.8 ps
+  [INFO FLW-0950] grt fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 9.8 ps
+  [INFO FLW-0951] grt clk slow: 11366 sinks, insertion 358.3 to 575.3 ps, skew 216.9 ps
+  [INFO FLW-0951] grt clk fast: 11366 sinks, insertion 224.5 to 380.0 ps, skew 155.5 ps
+
+The worst paths are still in scorer lane 1
+(``terms.column[1].level_s1[0][12]``, -109.5 ps, and
+``terms.column[2].chroma_b_term_s1``, -103.4 ps). The stage took 49 minutes
+with a peak of 5.7 GB, 16 minutes of it in timing repair and 6 in global
+routing.
 
 Not started: detailed routing, because setup is not nearly met. From the
 ASAP7 notes (100 minutes for a flat 59,000 cells, half in detailed route)

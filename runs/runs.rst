@@ -19,7 +19,7 @@ Hierarchical synthesis      placed     -72.6 ps    -6.1 ns     -5.2 ps     not r
 Hierarchical, later RTL     placed     -148.5 ps   -37.2 ns    -4.9 ps     0            --     13,338 um2, 51.8%
 Tree, root buffer           cts        -62.2 ps    -13.3 ns    +0.9 ps     --           --     seed placement
 Tree, leaf clusters 30      cts        -61.3 ps    -9.4 ns     +6.1 ps     --           --     seed placement
-Global route of that tree   grt        -108.3 ps   -27.5 ns    +10.0 ps    0            --     seed placement
+Global route of that tree   grt        -109.5 ps   -27.4 ns    +9.8 ps     0            --     seed placement
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
