@@ -13,10 +13,13 @@ First placement, flat       placed     -197.7 ps   -121.0 ns   -2.2 ps     0    
 Flat synthesis              placed     -179.6 ps   -179.8 ns   +0.2 ps     not run      --     12,759 um2, 52.3%
 Hierarchical synthesis      placed     -72.6 ps    -6.1 ns     -5.2 ps     not run      --     13,344 um2, 51.6%
 Hierarchical, later RTL     placed     -148.5 ps   -37.2 ns    -4.9 ps     0            --     13,338 um2, 51.8%
+Scan chains, SI on QN       placed     -26.8 ps    -0.2 ns     -3.6 ps     not run      --     13,502 um2, 51.5%
+Scan chains, hop buffers    placed     +4.3 ps     0.0 ns      -3.9 ps     not run      --     13,502 um2, 51.5%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
-placement. Utilization counts cells, taps and macros over the core after
+placement. The two scan rows are the RTL of commit e692635 with the chains
+stitched after global placement (see the record on scan chains). Utilization counts cells, taps and macros over the core after
 detailed placement. At the floorplan every run was within 0.4 points of
 52%. The flat and hierarchical rows come from one RTL snapshot, placed
 side by side (see the record on hierarchical synthesis). Global-route

@@ -30,7 +30,7 @@ design is not signed off: the flow stops at global placement so far.
 | Aspect ratio | near 1.6:1 | 358.94 x 224.10 um core, 1.602:1 | floorplan check |
 | Synthesized cells | about 50,000 (limit 150,000) | 99,292 (LABEL_ENTRIES 32); 101,250 flat at 64 after the scorer lanes shared their sums; 119,425 flat at the first synthesis | synthesis |
 | Label table entries | 32 to 64 | 32 | |
-| Scan chains | 20 of at most 800 flops | not stitched yet | |
+| Scan chains | 20 of at most 800 flops | 20 chains, 597 to 598 flops on `clk`, 391 on `ring_clk`; all 20 shift in simulation | floorplan check, `make scan_sim` (placed netlist) |
 | Clock insertion delay and skew | 350 ps, 80 ps | no tree yet | |
 | SLVT share | at most 28% of cells | not measured yet | |
 | Static IR drop | 2.5% per rail | not measured yet | |
@@ -56,14 +56,14 @@ Open:
   strong limit) survive the bench, because no case drives those bits near a
   threshold, and one mutant of the grower's clock-gate enable survives that
   we believe has no effect at the ports (not proved);
-- scan stitching, the clock tree, routing, GDS, the four-state and
-  scan-shift simulations, and the full sign-off run.
+- the clock tree, routing, GDS, the four-state simulation, the scan-shift
+  simulation of the routed netlist, and the full sign-off run.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, Python 3 with
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
 NumPy, and GNU make.
 
 ## Use
@@ -73,6 +73,8 @@ NumPy, and GNU make.
 | `make ci` | The test command: lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make image` | The layout picture of the placed design |
+| `make scan_sim` | Shift simulation of every scan chain on the placed netlist (`SCAN_ODB=` for a later database) |
+| `make scan_timing` | Scan port budgets and shift paths against the `shift` constraints |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
