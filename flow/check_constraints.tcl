@@ -2,11 +2,17 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB)
 
 # Each mode is read in its own session, because exceptions of another mode would stay.
-with_output_to_variable messages {
+# with_output_to_variable would swallow an error of read_sdc, so the output is caught here.
+sta::redirect_string_begin
+set code [catch {
   read_sdc constraints/$::env(MODE).sdc
   check_setup -verbose
-}
+} result]
+set messages [sta::redirect_string_end]
 puts $messages
+if {$code} {
+  utl::error FLW 932 "constraints of $::env(MODE) cannot be read: $result"
+}
 
 # NAMES AND ENDPOINTS
 # A name that matches nothing fails every mode. In shift, registers behind a clock gate whose test
