@@ -64,7 +64,7 @@ proc unconstrained_count {} {
   return 0
 }
 
-lassign [chain_ends "shift as read"] untimed_as_read
+chain_ends "shift as read"
 puts "INFO shift as read: [unconstrained_count] unconstrained endpoints"
 
 unset_case_analysis [get_ports scan_en]
@@ -86,8 +86,10 @@ if {$setup eq "" || $hold eq ""} {
 }
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 set loose_si [regexp -all -line {/SI$} $report]
-if {$loose_si} { lappend failures "$loose_si SI pins unconstrained with every flop clocked" }
-if {$unconstrained} { puts [string trim $report] }
+if {$unconstrained} {
+  puts [string trim $report]
+  lappend failures "$unconstrained endpoints unconstrained with every flop clocked, $loose_si of them SI pins"
+}
 
 if {[llength $failures]} {
   utl::error FLW 950 "shift constraints: [join $failures {; }]"
