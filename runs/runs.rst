@@ -21,11 +21,14 @@ Tree, root buffer           cts        -62.2 ps    -13.3 ns    +0.9 ps     --   
 Tree, leaf clusters 30      cts        -61.3 ps    -9.4 ns     +6.1 ps     --           --     seed placement
 Global route of that tree   grt        -109.5 ps   -27.4 ns    +9.8 ps     0            --     seed placement
 Row parity copies           placed     +3.8 ps     0           -4.4 ps     not run      --     13,502 um2, 51.4%
-Scan chains stitched        placed     +4.2 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
+Scan chains, SI on QN       placed     -26.8 ps    -0.2 ns     -3.6 ps     not run      --     13,502 um2, 51.5%
+Scan chains, hop buffers    placed     +4.3 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
+Scan chains, 6 threads      placed     +4.2 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
-placement. Utilization counts cells, taps and macros over the core after
+placement. The two scan rows are the RTL of commit e692635 with the chains
+stitched after global placement (see the record on scan chains). Utilization counts cells, taps and macros over the core after
 detailed placement. At the floorplan every run was within 0.4 points of
 52%. The flat and hierarchical rows come from one RTL snapshot, placed
 side by side (see the record on hierarchical synthesis). Global-route

@@ -33,7 +33,7 @@ flow stops at placement so far.
 | Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | floorplan check, commit e692635 |
 | Synthesized cells | about 50,000 (limit 150,000) | 101,129 (LABEL_ENTRIES 32, commit e692635); 99,292 at commit 2d77183; 101,250 flat at 64 after the scorer lanes shared their sums; 119,425 flat at the first synthesis | synthesis |
 | Label table entries | 32 to 64 | 32 | |
-| Scan chains | 20 of at most 800 flops | not stitched yet | |
+| Scan chains | 20 of at most 800 flops | 20 chains, 597 to 598 flops on `clk`, 391 on `ring_clk`; all 20 shift in simulation | floorplan check, `make scan_sim` (placed netlist) |
 | Clock insertion delay and skew | 350 ps, 80 ps | no tree yet | |
 | SLVT share | at most 28% of cells | 15.0% placed, 15.8% after an early clock tree | `scripts/vt_share.tcl` (runs/own_checks.rst) |
 | Static IR drop | 2.5% per rail | not measured yet | |
@@ -60,15 +60,15 @@ Open:
   `tests/cases/README.rst` (not proved);
 - the four-state simulation covers the RTL only (`runs/xsim.rst`), not the
   netlist;
-- scan stitching, the clock tree, routing, GDS, the scan-shift simulation,
-  and the full sign-off run.
+- the clock tree, routing, GDS, the scan-shift simulation of the routed
+  netlist, and the full sign-off run.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout, Python 3 with
-NumPy, Icarus Verilog 13 for `make xsim`, and GNU make.
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog 13 (for
+`make xsim` and `make scan_sim`), KLayout, Python 3 with NumPy, and GNU make.
 
 ## Use
 
@@ -80,6 +80,8 @@ NumPy, Icarus Verilog 13 for `make xsim`, and GNU make.
 | `make image` | The layout picture of the placed design |
 | `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
+| `make scan_sim` | Shift simulation of every scan chain on the placed netlist (`SCAN_ODB=` for a later database) |
+| `make scan_timing` | Scan port budgets and shift paths against the `shift` constraints |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
