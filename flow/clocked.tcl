@@ -182,7 +182,14 @@ global_connect
 # Port budgets count from the mean register arrival, which the constraints measure on the tree.
 set ::clock_tree_built 1
 read_sdc $::env(KNOT_SDC)
+
+# SCAN ENABLE
+# The constraints hold scan_en low by case analysis, which keeps its net, a load on every scan flop,
+# out of every repair. It is released here, so that the net is buffered and the shift paths get hold
+# repair with the rest. The sign-off modes hold it again.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+repair_design
 
 # TIMING REPAIR
 repair_timing_helper
