@@ -185,14 +185,26 @@ read_sdc $::env(KNOT_SDC)
 
 # SCAN ENABLE
 # The constraints hold scan_en low by case analysis, which keeps its net, a load on every scan flop,
-# out of every repair. It is released here, so that the net is buffered and the shift paths get hold
-# repair with the rest. The sign-off modes hold it again.
+# out of repair_design. It is released for that step alone, so that the net is buffered for slew.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
 repair_timing_helper
+detailed_placement
+global_connect
+
+# SHIFT HOLD
+# Shift paths (QN to SI) are timed only while scan_en may be high. Hold does not depend on the
+# period, so they are repaired under the functional constraints with scan_en released, and only
+# for hold. Held at 1, as the shift mode holds it, scan_en would also hold the clock gates' test
+# enables, and OpenSTA passes no clock through such a gate.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 estimate_parasitics -placement
