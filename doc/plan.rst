@@ -368,15 +368,18 @@ tall:
 * height = sqrt(core area / 1.6), rounded to the 0.27 um row, and width =
   core area / height, rounded to the 0.054 um site.
 
-The latest synthesis of the full RTL gave these figures:
+The outline was fixed at the RTL freeze (commit e692635) from its
+synthesis:
 
 =====================================  ====================
 Item                                   Size
 =====================================  ====================
-Cells with scan flops                  13,338 um2
+Cells with scan flops                  13,502 um2
 Twenty macros, 16.72 x 84 um           28,090 um2
-Core                                   358.94 x 224.10 um
-Die, with 2.16 um from die to core     363.26 x 228.42 um
+Core                                   359.53 x 224.64 um
+Aspect ratio                           1.600
+Die, with 2.16 um from die to core     363.85 x 228.96 um
+Utilization at the floorplan           51.6%
 =====================================  ====================
 
 A macro column is two macros stacked 84.24 um apart, 168.48 um in all. Two
@@ -398,9 +401,9 @@ East strip                          15.01 um      Output stage, beside the outpu
 ==================================  ============  =================================================
 
 A pair is 2 x 16.74 um of macro columns and a 14.04 um channel. The rows
-in a channel lose 1.08 um to the halo on each side and keep 11.88 um. With
-the latest synthesis the middle is 91.3 um wide, and the strips over and
-under the columns are 27.5 and 28.1 um tall (the columns are centered on
+in a channel lose 1.08 um to the halo on each side and keep 11.88 um. At
+the freeze the middle is 91.9 um wide, and the strips over and
+under the columns are about 28 um tall (the columns are centered on
 the 2.16 um grid).
 
 Line buffer p (analysis or repair) puts macros 2p and 2p+1 in pair p, so
