@@ -24,6 +24,8 @@ Row parity copies           placed     +3.8 ps     0           -4.4 ps     not r
 Scan chains, SI on QN       placed     -26.8 ps    -0.2 ns     -3.6 ps     not run      --     13,502 um2, 51.5%
 Scan chains, hop buffers    placed     +4.3 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
 Scan chains, 6 threads      placed     +4.2 ps     0           -3.9 ps     not run      --     13,502 um2, 51.5%
+Tree, current RTL           cts        -0.1 ps     0           +10.0 ps    --           --     SS 313-495 ps, skew 181 ps
+Global route of that tree   grt        -0.6 ps     0           -1.4 ps     0            --     M2 at 22.1%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
