@@ -1,6 +1,9 @@
 include = ["signoff/knot_msr.limits.toml", "signoff/knot_msr.sources.toml"]
 design = "design.json"
 
+# The design has about 100,000 cells, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/knot_msr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/knot_msr/base/6_final.odb"
