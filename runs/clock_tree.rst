@@ -129,3 +129,97 @@ we expect 1.5 to 2 hours of detailed routing at this size on 8 threads.
 Not checked: the ``scan_en`` net, which drives all 11,726 scan enables
 unbuffered (a slew of 149 ns in the stage report), because the constraints
 hold it by case analysis in the flow and repair skips it.
+
+Own trunk
+---------
+
+This trial was run on a branch of the flow scripts and was not kept: it
+is worse than the stock tree on skew, latest sink and SRAM clocks, so
+the flow still builds the stock tree below the root buffer. The figures
+below come from that trial.
+
+This run starts from the placed database of the current RTL with the scan
+chains stitched (111,000 instances, nine unit gates on ``clk`` and the
+settings gate on ``ring_clk``), on 4 threads. The stock tree of this
+database had put all nine gates together near (200, 95) um, so each gate
+drove a long wire to its registers. The first buffer below the gate took
+78 ps with a slow input, and the tree builder padded the shallow branches
+with delay buffers to the deepest one.
+
+flow/clock.tcl now builds the trunk itself. The root buffer at the pin
+feeds a ``BUFx16f_ASAP7_75t_L`` in the middle of the core, which feeds the
+four middle gates and a west and an east ``BUFx16f``. Each gate is moved to
+the centroid of its registers, pushed 3 um outside a macro where the
+centroid falls on one. The 1,833 ungated registers are split into three
+groups by location, each behind a ``BUFx12_ASAP7_75t_L`` tap at its
+centroid. ``clock_tree_synthesis -clk_nets`` then lists the nine gated
+nets, the three tap nets and the ring clock's two nets. The gate inputs
+were reached at 125 to 203 ps at SS, against 131 to 276 ps in the stock
+tree.
+
+The tree builder does not balance the branches below such a trunk, so
+flow/clocked.tcl measures each branch at SS and puts a chain of
+``BUFx2_ASAP7_75t_R`` in front of every branch whose latest register is
+early. One round added 40 buffers at 24.9 ps each (20 ps were assumed) and
+overshot by up to 30 ps, and no later round can take buffers out::
+
+  [INFO FLW-0948] branch u_repair_buffer_gate\/u_cell: SS mid 371.4 ps, 319.7 to 423.0 ps
+  [INFO FLW-0948] branch u_scorer0_gate\/u_cell: SS mid 449.5 ps, 444.4 to 454.5 ps
+
+The spread inside one branch is the larger problem: 103 ps in the repair
+line buffer branch, 92 in scorer lane 1 and 101 in repair lane 0. The
+latest registers there hang on leaf buffers that stand 45 to 70 um from
+their clusters. A cluster of up to 60 um spans two channels across a
+macro, its centre falls on the macro, and the buffer is moved to the
+macro's edge::
+
+  clkbuf_leaf_18_repair_buffer_clock  BUFx12  at 45.9 99.9   drives 31 sinks, span 57x31 um
+  u_repair_buffer/next_pair[0]        SDFHx1  at 92.5 116.4  424.2 ps
+
+A trial with clusters of 30 um cut the spread of the analysis line buffer
+branch from 73 to 34 ps but widened it in the band memory (100 ps) and the
+repair line buffer (79 ps) branches, so 60 um was kept for this run.
+
+With the gates moved, the SRAM taps of clocked.tcl now choose among leaf
+nets that are late, and every macro but two of the analysis line buffers
+is clocked after its registers (21 to 121 ps at SS, FLW-0945). The band
+macros lie within 60 um of only a few leaf nets of their branch.
+
+This trial still carried an earlier handling of ``scan_en``, which
+released it for the whole repair, and its setup repair was given a false
+path from ``scan_en`` to close. The flow now releases it only for
+``repair_design`` and a hold-only repair (runs/first_pass.rst).
+
+=====================================  ===================  ===================
+Figure (current RTL)                   Stock tree           Own trunk
+=====================================  ===================  ===================
+Insertion at SS (skew), after repair   345 to 493 (148)     355 to 514 (159)
+Insertion at FF (skew), after repair   218 to 316 (98)      223 to 322 (99)
+Registers only at SS, before repair    287 to 463 (176)     320 to 456 (136)
+ring_clk insertion at SS (skew)        --                   277 to 298 (21)
+Setup WNS, TNS at SS                   --                   -1.9 ps, 0.0 ns
+Hold WNS at SS, FF                     --                   +5.0 ps, +4.8 ps
+Hold buffers                           --                   5,550
+Stage time, peak memory                --                   8.7 min, 2.6 GB
+=====================================  ===================  ===================
+
+The stock figures after repair are from the stage report of an earlier run
+of this database. Those before repair come from our own measurement of its
+snapshot (``4_1_pre_repair_hold_setup.odb``) with the M5 clock wire, using
+the same mean of early and late arrival as flow/report.tcl. The stock run
+here was stopped in the scan enable repair, so its slack was not measured.
+
+Neither tree meets 350 ps or 80 ps. The latest sinks of the own trunk are
+the late band macros (514 ps), and the latest registers are at 456 ps. Still
+open, in order of gain:
+
+* Leaf clusters that cross a macro. They should be split by channel before
+  the tree is built, or their buffers placed in the channel of most of
+  their sinks.
+* The balance chain, which should take its step from the first measured
+  branch and stop short of the target.
+* A branch of its own for the band macros from the gate output, as noted
+  above, now that the gate stands near them.
+
+Not run: global route of this tree, and the hold buffer count (5,550, against
+3,346 on the older RTL), which was not examined.
