@@ -183,7 +183,7 @@ OWN_CHECKS = scan_sim xsim clock_report vt_share floorplan_final
 
 .PHONY: signoff sources clock_report vt_share floorplan_final
 
-signoff: $(FINAL)
+signoff: $(FINAL) $(RESULTS)/6_final.gds
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES=$(OWN)/sources.toml \
