@@ -289,7 +289,7 @@ verdict [expr {$points(VDD) > 0 && $points(VSS) > 0 && [llength $stray] == 0}] p
 # Every flop but the reset synchronizers is a scan flop whose enable comes from scan_en,
 # directly or through repair buffers.
 proc driven_by_port {net port} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
     foreach term [$net getBTerms] { if {[$term getName] eq $port} { return 1 } }
     set source ""
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set source $term } }
@@ -441,7 +441,7 @@ set scan_flops [llength [lmap inst [$block getInsts] { if {![string match SDFH* 
 verdict [expr {$stitched == $scan_flops}] chain_coverage "$stitched of $scan_flops scan flops in a chain"
 
 # The chain list feeds the shift simulation, so it must describe the database exactly.
-set chain_file [file join [file dirname $::env(PLACED_ODB)] scan_chains.txt]
+set chain_file [file join [file dirname $layout] scan_chains.txt]
 set listed_problems {}
 if {![file readable $chain_file]} {
   lappend listed_problems "$chain_file is missing"
