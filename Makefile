@@ -216,6 +216,71 @@ vt_share: $(FINAL)
 floorplan_final: $(FINAL)
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FINAL_ODB=$(FINAL) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# HAND-OFF VIEWS
+# Written from the final database and the flow's GDS, netlist and SPEF. The VIEWS_* names can
+# point at another stage's files, such as a copy of a global-route database.
+VIEWS         = build/views
+VIEWS_WORK    = $(BUILD)/views
+VIEWS_ODB     ?= $(RESULTS)/6_final.odb
+VIEWS_SDC     ?= $(RESULTS)/6_final.sdc
+VIEWS_SPEF    ?= $(RESULTS)/6_final.spef
+VIEWS_NETLIST ?= $(RESULTS)/6_final.v
+VIEWS_GDS     ?= $(RESULTS)/6_final.gds
+VIEW_FILES    = $(addprefix $(VIEWS)/knot_msr,.gds .lef .v .spef _slow.lib _fast.lib .sdc)
+
+# An empty view is removed, so that the target fails and runs again.
+define nonempty
+@test -s $@ || { echo "$@ is missing or empty"; rm -f $@; exit 1; }
+endef
+
+.PHONY: views
+views: $(VIEW_FILES)
+	ls -l $^
+
+$(VIEWS)/knot_msr.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+	$(nonempty)
+
+# The flow writes the netlist without supplies or physical-only cells.
+$(VIEWS)/knot_msr.v: $(VIEWS_NETLIST)
+	mkdir -p $(VIEWS)
+	cp $< $@
+	$(nonempty)
+	@! grep -qwE 'VDD|VSS' $@ || { echo "$@ names a supply net"; rm -f $@; exit 1; }
+
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+$(VIEWS)/knot_msr.spef: $(VIEWS_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+	$(nonempty)
+
+$(VIEWS)/knot_msr.lef: $(VIEWS_ODB) flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	rm -f $@
+	ODB=$(VIEWS_ODB) LEF=$@ $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/abstract.tcl
+	$(nonempty)
+
+# The interface constraints are the functional mode's, in one file.
+$(VIEWS)/knot_msr.sdc: constraints/func.sdc constraints/knot_msr.sdc
+	mkdir -p $(VIEWS)
+	sed -e '/^source constraints\/knot_msr.sdc/{r constraints/knot_msr.sdc' -e 'd;}' constraints/func.sdc > $@
+	$(nonempty)
+
+# Timing models read the flow's written constraints without set_driving_cell, and each corner
+# runs in a session of its own.
+$(VIEWS_WORK)/timing.sdc: $(VIEWS_SDC)
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell ' $< > $@
+
+$(VIEWS)/knot_msr_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/timing.sdc flow/timing_view.tcl $(BUILD)/lib/fakeram_256x128_fast.lib
+	mkdir -p $(VIEWS)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_$* VIEW_CORNER=$* \
+	  ODB=$(abspath $(VIEWS_ODB)) SDC=$(abspath $(VIEWS_WORK)/timing.sdc) SPEF=$(abspath $(VIEWS_SPEF)) \
+	  LIBERTY=$(abspath $@)
+	$(nonempty)
+
 clean:
 	rm -rf $(BUILD)
 
