@@ -228,6 +228,9 @@ VIEWS_NETLIST ?= $(RESULTS)/6_final.v
 VIEWS_GDS     ?= $(RESULTS)/6_final.gds
 VIEW_FILES    = $(addprefix $(VIEWS)/knot_msr,.gds .lef .v .spef _slow.lib _fast.lib .sdc)
 
+# The report step writes these with the final database.
+$(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb ;
+
 # An empty view is removed, so that the target fails and runs again.
 define nonempty
 @test -s $@ || { echo "$@ is missing or empty"; rm -f $@; exit 1; }
