@@ -1,6 +1,6 @@
 read_db $::env(ODB)
 
-# Every occupied layer is written as a whole-block obstruction, with the pins cut out.
+# Each occupied layer becomes one obstruction over the whole block.
 set bloated $::env(LEF).bloated
 write_abstract_lef -bloat_occupied_layers $bloated
 
