@@ -1,0 +1,65 @@
+Hand-off views
+==============
+
+``make views`` was first run on a copy of a global-route database, because
+no routed database existed yet: ``5_1_grt.odb`` (SHA-1 ``33d954e``) with
+its written constraints ``4_cts.sdc`` (``b6ffd4e``), a netlist written from
+it and a SPEF estimated from its global routes
+(``estimate_parasitics -global_routing -spef_file``). The ``VIEWS_*``
+variables named these files. Every OpenROAD session ran with two threads.
+These views are not for hand-off, since their clock tree has no detailed
+routing.
+
+Missing and bad inputs
+----------------------
+
+The global-route stage has no GDS, so the whole target stopped before it
+wrote any view::
+
+  make: *** No rule to make target 'build/dev/5_1_grt.gds', needed by 'build/views/knot_msr.gds'.  Stop.
+
+An empty SPEF and a netlist written with ``write_verilog -include_pwr_gnd``
+each failed their own rule and left no view behind::
+
+  /tmp/viewsbad/knot_msr.spef is missing or empty
+  /tmp/viewsbad/knot_msr.v names a supply net
+
+Driving cell and derates
+------------------------
+
+We wrote the slow model once more from the unfiltered constraints, with
+``set_driving_cell`` on every input. The BUFx2 driver then entered every
+arc from the clock port:
+
+========================================  ===================  ==============
+Arc of the slow model (rise)              With the driver      Without
+========================================  ===================  ==============
+``clk`` min clock tree path               312.4 ps             298.6 ps
+``clk`` max clock tree path               521.3 ps             504.2 ps
+``clk`` to ``out_valid``, 1.44 fF         578.9 ps             561.8 ps
+========================================  ===================  ==============
+
+The model's clock tree paths are the session's latencies without the 5%
+derates (``report_clock_latency`` gave 283.65 and 529.42 ps, and
+283.65 / 0.95 and 529.42 / 1.05 are 298.6 and 504.2 ps), so
+``write_timing_model`` leaves the block's derates out. The latest sink is
+an SRAM clock pin (``u_band_memory/g_set[0].g_macro[0]``).
+
+The fast model, from its own session, gave 187.3 to 327.0 ps of ``clk``
+insertion and 346.7 ps from ``clk`` to ``out_valid``, against 298.6 to
+504.2 and 561.8 ps at slow.
+
+Run time
+--------
+
+=====================  ==========  ===========
+View                   Wall time   Peak memory
+=====================  ==========  ===========
+``knot_msr.lef``       4 s         0.5 GB
+``knot_msr_slow.lib``  43 s        1.4 GB
+``knot_msr_fast.lib``  55 s        1.5 GB
+Copies and SDC         under 1 s
+=====================  ==========  ===========
+
+The abstract read back into OpenROAD with the kit's technology LEF (377
+pins), and both models read back with ``read_liberty``.
