@@ -52,10 +52,23 @@ driver into each arc. The functional mode holds ``scan_en`` and
 ``scan_mode`` at 0, so the models describe that mode alone.
 
 The clocks are propagated, so the clock tree path arcs of ``clk`` and
-``ring_clk`` carry the insertion of the built tree, up to the latest SRAM
-clock pin. The chip's clock tree must allow for it. The models hold nominal
-delays, since ``write_timing_model`` sets the block's 5% derates aside, and
-the chip applies its own derates to their arcs.
+``ring_clk`` carry the insertion of the built tree, and the chip's clock
+tree must allow for it. The models hold nominal delays, since
+``write_timing_model`` sets the block's 5% derates aside, and the chip
+applies its own derates to their arcs. On the final database (SHA-1
+``4f3d89e``) the models give these rising-edge figures:
+
+=========================================  ==================  ==================
+Arc                                        Slow                Fast
+=========================================  ==================  ==================
+``clk`` clock tree path, min to max        264.3 to 447.9 ps   163.6 to 286.3 ps
+``ring_clk`` clock tree path, min to max   190.7 to 216.0 ps   121.9 to 142.4 ps
+``clk`` to ``out_valid``, 1.44 fF          528.4 ps            323.8 ps
+=========================================  ==================  ==================
+
+The latest ``clk`` sink is the clock pin of an SRAM
+(``u_band_memory/g_set[0].g_macro[0]``), so the maximum clock tree path is
+that macro's.
 
 The SRAM Liberty exists only at the typical corner, and both models read
 it. Every arc that passes through an SRAM, and every figure built on those

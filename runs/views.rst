@@ -49,8 +49,8 @@ The fast model, from its own session, gave 187.3 to 327.0 ps of ``clk``
 insertion and 346.7 ps from ``clk`` to ``out_valid``, against 298.6 to
 504.2 and 561.8 ps at slow.
 
-Run time
---------
+Run time on the global-route database
+-------------------------------------
 
 =====================  ==========  ===========
 View                   Wall time   Peak memory
@@ -63,3 +63,27 @@ Copies and SDC         under 1 s
 
 The abstract read back into OpenROAD with the kit's technology LEF (377
 pins), and both models read back with ``read_liberty``.
+
+Final database
+--------------
+
+Once the flow reached its final stage, ``make views`` ran on copies of
+``6_final.odb`` (SHA-1 ``4f3d89e``), ``6_final.gds`` (``0f1468e``),
+``6_final.v`` (``4d9a4ca``), ``6_final.spef`` (``b269f6f``) and
+``6_final.sdc`` (``b6ffd4e``), and wrote all seven views. The model figures
+are in the integration notes. The netlist names no supply net, the GDS has
+the one top cell ``knot_msr`` of 363.852 x 228.96 um, and the abstract and
+both models read back as before.
+
+=====================  ==========  ===========
+View                   Wall time   Peak memory
+=====================  ==========  ===========
+``knot_msr.lef``       11 s        0.8 GB
+``knot_msr_slow.lib``  68 s        1.7 GB
+``knot_msr_fast.lib``  58 s        1.7 GB
+Copies and SDC         under 1 s
+=====================  ==========  ===========
+
+Each model session warns twice that the other corner's SRAM library is not
+loaded, where the written constraints derate it. The model sets those
+derates aside, so the warning changes nothing.
