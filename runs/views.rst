@@ -84,6 +84,9 @@ View                   Wall time   Peak memory
 Copies and SDC         under 1 s
 =====================  ==========  ===========
 
+Run again from an empty ``build/views``, the whole target took 118 s, with
+1.7 GB at its peak.
+
 Each model session warns twice that the other corner's SRAM library is not
 loaded, where the written constraints derate it. The model sets those
 derates aside, so the warning changes nothing.
