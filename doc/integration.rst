@@ -72,7 +72,9 @@ that macro's.
 
 The SRAM Liberty exists only at the typical corner, and both models read
 it. Every arc that passes through an SRAM, and every figure built on those
-arcs, is therefore an estimate at both corners.
+arcs, is therefore an estimate at both corners. The block's 10% derate on
+the SRAM cells is set aside with the other derates, so the models carry no
+margin for it.
 
 Constraints
 -----------
