@@ -55,3 +55,81 @@ gate. The repair-stream line-buffer macros are clocked 59 to 67 ps after
 their registers at SS (FLW-0945), against a plan of up to 40 ps ahead.
 The plan's own trunk, with the gates at its taps and the tree builder run
 only below them, is the planned fix and has not been run in this pass.
+
+Detailed route and final views
+------------------------------
+
+Detailed routing started from that global route with 28,812 violations
+after its first pass and ended with none after its later iterations, in
+59 minutes on 8 threads with a peak of 36 GB. Fill, the final report and
+the GDS took 8 more minutes. The final report, on the flow's own
+extraction, gave::
+
+  [INFO FLW-0950] final slow: setup WNS -1.2 ps, TNS -0.0 ns, hold WNS 6.4 ps
+  [INFO FLW-0950] final fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS -7.3 ps
+  [INFO FLW-0951] final clk slow: 11392 sinks, insertion 283.3 to 453.9 ps, skew 170.6 ps
+  [INFO FLW-0951] final clk fast: 11392 sinks, insertion 173.4 to 287.8 ps, skew 114.4 ps
+
+Sign-off
+--------
+
+The sign-off command ran on the final database and GDS of commit 4feb91f
+in groups side by side, each with its own output folder (timing, layout,
+power and drop, decks, logic, gate-level simulation). Each figure below is
+from those runs, on parasitics that the command extracted itself. The
+SRAM figures rest on the typical-only model and are estimates.
+
+============================  ==================================================  ======
+Check                         Result                                              Passed
+============================  ==================================================  ======
+placement, macros, grid       utilization 52.5%, 104,948 cells                    yes
+routing                       705,506 um of wire, 0 router violations             yes
+antenna                       the kit has no antenna rules (N/A)                  --
+drc                           0 violations                                        yes
+lvs                           7 of 7 items                                        yes
+power                         148.5 mW on the workload, 113.6 mW of it macros     yes
+ir                            1.14% (8.0 mV) worst rail, against 2.5%             yes
+size, structure, crossings    101,129 cells synthesized, 52,557 crossings listed  yes
+equiv                         final netlist equal to the synthesized one          yes
+gatesim                       24 of 24 runs on both netlists                      yes
+corners, parasitics, sdc      --                                                  yes
+constrained, exceptions       --                                                  yes
+slack                         46 of 54 items                                      no
+clocks                        21 of 24 items (clock pin slew at TT)               no
+electrical                    12 of 19 items                                      no
+============================  ==================================================  ======
+
+The misses, each listed in signoff/pending::
+
+  slack setup/func/SS | -0.001247 ns, u_analysis_buffer/center[1][76]$_DFFE_PP_/QN to
+      u_scorer1/terms.column[2].chroma_a_term_s1[0][12]$_DFF_P_/D; 7 of 26099 endpoints miss
+  slack hold/func/FF | -0.007328 ns, u_repair_buffer/win_tag[11]$_DFFE_PP_/QN to
+      u_labeler/label_a[0]$_DFF_P_/SI; 32 of 26089 endpoints miss
+  slack hold/shift/SS | -0.079792 ns, ring_rst_n to u_core_reset_sync/first$_DFF_P_/D
+  clocks slew/func/TT | 101.76 ps (at most 60), u_repair0/valid_pipe[0]$_SDFF_PP0_/CLK; 32 of 11745 pins over
+  electrical slew/func/SS | 3 pins over; worst u_repair0/pixel[7]$_DFF_P_/D 0.3386 ns (at most 0.32)
+  electrical port_buffers | scan_in[19] meets logic with no buffer or pad between
+
+The setup and functional hold misses are a few picoseconds on a few
+endpoints and call for the post-route timing ECO stage, which is not
+written yet. The reset input misses hold in the test modes because those
+modes time it as a plain input with no minimum delay, and its path into
+the first stage of the core's reset synchronizer has no delay. The scan
+input of chain 19 was wired after port buffering.
+
+The project's own checks on the same database:
+
+* clock report: clk insertion 453.9 ps at SS (missed) and 287.8 ps at FF,
+  skew 170.6 and 114.4 ps (missed), ring_clk 232.1 ps and 14.8 ps (met);
+  band set 0 SRAMs up to 97.6 ps ahead of and 88.9 ps after their
+  registers (missed);
+* SLVT share 16.9% of 104,948 cells (met);
+* floorplan check on the final database, 60 of 60, after two fixes to the
+  check itself: it read the chain list beside the placed database only,
+  and it traced the scan enable through at most 20 buffers, while the
+  routed ``scan_en`` net is buffered up to 57 deep;
+* scan-shift simulation of the final netlist, 20 of 20 chains.
+
+The ``rtl`` check was started after the others and was still running
+when this record was written. The run as a whole was not a single
+``make signoff`` from a clean checkout.
