@@ -46,7 +46,7 @@ Each SRAM is compared with the mean arrival of the ``clk`` registers in the
 channel that its pins face, alongside the macro (134 to 557 registers). On
 the early tree the line-buffer macros of the analysis side lead by up to
 5.5 ps at slow and 14.4 ps at fast, within the 40 ps of the plan. Every band
-macro lags instead, by 55.5 to 75.0 ps at slow, which the lead check does
+macro lags instead, by 55.5 to 75.0 ps at slow, which the SRAM lead check does
 not catch but which adds to the macros' 50 ps hold::
 
   PASS sram_clock_lead: at slow: largest lead 5.5 ps at u_analysis_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag 75.0 ps at u_band_memory/g_set[1].g_macro[3].u_sram/u_macro)
