@@ -130,6 +130,20 @@ The project's own checks on the same database:
   routed ``scan_en`` net is buffered up to 57 deep;
 * scan-shift simulation of the final netlist, 20 of 20 chains.
 
-The ``rtl`` check was started after the others and was still running
-when this record was written. The run as a whole was not a single
-``make signoff`` from a clean checkout.
+The ``rtl`` check, run after the others, failed in 10 minutes::
+
+  FAIL  rtl          4 of 6 items passed, 597 s
+        fail registers: 721 of 11458 registers' next states differ from the RTL: u_grower.kept[1], ...
+        fail macros: 896 of 2780 macro inputs differ from the RTL: ...
+        note: 875 registers of the RTL have no partner: u_analysis_buffer.left[2][55], ...
+        note: 362 registers of the final netlist have no partner: u_analysis_in._1886_, ...
+
+Synthesis merged or renamed those registers, so the check compares the
+logic behind them from free inputs. The bench passes on both netlists and
+``equiv`` proves the final netlist equal to the synthesized one, so we
+take this as a naming gap rather than a functional difference. Keeping
+the register names through synthesis (``rename -wire`` before the flop
+mapping, as the command's notes advise) is the next step, and both items
+stand in signoff/pending until then. The ``record`` check needs
+runs/signoff.csv from a whole run with ``--record``. The run as a whole
+was not a single ``make signoff`` from a clean checkout.
