@@ -50,6 +50,7 @@ database in groups. The design is not signed off: the misses below stand in
 | Power on the workload | none set | 148.5 mW, 113.6 mW of it in the macros (estimate) | `signoff` power |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS 7 of 7 | `signoff` routing, drc, lvs |
 | Equivalence, crossings, structure | pass | pass | `signoff` equiv, crossings, structure |
+| Final netlist against the RTL | pass | 721 of 11,458 registers reported different behind unpartnered registers (missed) | `signoff` rtl |
 
 ## What is closed and what is open
 
@@ -85,8 +86,11 @@ Open (each miss is a row of `signoff/pending`):
 - clock pin slew at TT on one repair-lane leaf, data slew on up to 15 pins,
   and the scan input of chain 19, which has no port buffer;
 - the `scan_en` net is buffered as chains up to 57 buffers deep;
-- the `rtl` check and a single `make signoff` from a clean checkout have
-  not been run to the end;
+- the `rtl` check fails on 721 registers behind 875 that synthesis merged
+  or renamed (`runs/first_pass.rst`), and the `record` check waits for a
+  whole run with `--record`;
+- a single `make signoff` from a clean checkout has not been run to the
+  end; the first pass ran the sign-off command in groups;
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable survives. It changes only
