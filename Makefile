@@ -180,6 +180,9 @@ OWN        = build/signoff/own
 SOURCES    = signoff/knot_msr.sources.toml
 PARASITICS = build/signoff/knot_msr/parasitics
 OWN_CHECKS = scan_sim xsim clock_report vt_share floorplan_final
+# SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff sources clock_report vt_share floorplan_final
 
@@ -189,7 +192,7 @@ signoff: $(FINAL) $(RESULTS)/6_final.gds
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES=$(OWN)/sources.toml \
 	  $(OPENROAD) -no_init -exit scripts/power_sources.tcl
 	cmp $(OWN)/sources.toml $(SOURCES) || { echo "$(SOURCES) does not follow this floorplan: run make sources and commit it"; exit 1; }
-	$(SIGNOFF) run signoff/knot_msr.toml 2>&1 | tee $(OWN)/signoff.log; echo $$? > $(OWN)/signoff.status
+	$(SIGNOFF) run signoff/knot_msr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN)/signoff.log; echo $${PIPESTATUS[0]} > $(OWN)/signoff.status
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; echo $$? > $(OWN)/$$check.status; \
 	  echo "$$check: exit $$(cat $(OWN)/$$check.status)"; \

@@ -140,11 +140,23 @@ set hop_buffers 0
 set index 0
 foreach order $chains {
   set port [$block findBTerm "scan_in\[$index\]"]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $port connect $net
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port connect $port_net
   }
+  # The ports were buffered before the chains existed, so each scan input gets its own buffer
+  # beside the port; the detailed placer legalizes it.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  [$buffer findITerm Y] connect $net
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set previous ""
   set position 0
   foreach inst $order {
