@@ -35,7 +35,7 @@ $(STAMPS)/$(1).sum: FORCE
 	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 endef
 
-$(eval $(call stamp,yosys,$(RTL) constraints/func.sdc flow/config.mk))
+$(eval $(call stamp,yosys,$(RTL) constraints/func.sdc flow/config.mk flow/register_names.tcl))
 $(eval $(call stamp,scan,flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,floorplan,flow/config.mk flow/setup.tcl flow/size.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl))
 $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))

@@ -29,6 +29,7 @@ export ADDER_MAP_FILE      :=
 export ABC_AREA           ?= 0
 export SYNTH_HIERARCHICAL  = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/register_names.tcl
 
 # FLOORPLAN
 -include $(BUILD_DIR)/core.mk
