@@ -32,6 +32,7 @@ First full RTL, label table 64                             flat          119,425
 Scorer lanes sharing their column sums, label table 64     flat          101,250
 Label table 32 and the port-path changes (commit 2d77183)  hierarchical  99,292
 Row parity copies in the analysis window (commit e692635)  hierarchical  101,129
+Arrays mapped to flops and no FSM recoding, same RTL       hierarchical  100,047
 =========================================================  ============  ========
 
 The scorer lanes are most of the excess. Sharing the column sums of lane 1

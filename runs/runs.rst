@@ -27,6 +27,7 @@ Scan chains, 6 threads      placed     +4.2 ps     0           -3.9 ps     not r
 Tree, current RTL           cts        -0.1 ps     0           +10.0 ps    --           --     SS 313-495 ps, skew 181 ps
 Global route of that tree   grt        -0.6 ps     0           -1.4 ps     0            --     M2 at 22.1%
 Detailed route, final       final      -1.2 ps     -5.2 ps     -7.3 ps     0            0      13,966 um2, 52.5%
+Register names kept         floorplan  not run     not run     not run     not run      --     13,392 um2, 52%
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -38,8 +39,12 @@ side by side (see the record on hierarchical synthesis). Global-route
 overflow is from a trial global route of the placed database, which used
 at most 21% of any layer.
 
-The last row comes from the sign-off run on the final database, with its
-own extraction: setup at SS and hold at FF in ``func``, and the DRC count
-of the kit's deck. In ``shift`` and ``capture`` one reset path misses hold
-by 79.8 ps (runs/first_pass.rst). Its cell area and utilization are the
-placement check's figures for the final database.
+The row ``Detailed route, final`` comes from the sign-off run on the final
+database, with its own extraction: setup at SS and hold at FF in ``func``,
+and the DRC count of the kit's deck. In ``shift`` and ``capture`` one
+reset path misses hold by 79.8 ps (runs/first_pass.rst). Its cell area and
+utilization are the placement check's figures for the final database.
+
+The row ``Register names kept`` is the synthesis that keeps the RTL's
+register names, taken to the floorplan only for the ``rtl`` check (see the
+record on register names). Its utilization is the floorplan's.
