@@ -1,6 +1,8 @@
 # CLOCK TREE
-# Leaf clusters of up to 30 sinks on BUFx12 keep the unit branches at two to four levels.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# clock.tcl builds the clk tree and hands the tree builder only the ring clock's nets, so these
+# settings serve the ring clock alone. Its long wire repair is left out, because it also buffered
+# the branch nets of the clk tree.
+export CTS_ARGS = -sink_clustering_enable \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60
