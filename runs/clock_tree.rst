@@ -223,3 +223,168 @@ open, in order of gain:
 
 Not run: global route of this tree, and the hold buffer count (5,550, against
 3,346 on the older RTL), which was not examined.
+
+Tree by lane
+------------
+
+This run takes the placed database of commit 5411b31 (placement redone
+once for the scan input buffers) through ``make cts`` on 4 threads, with
+both corners loaded. SS and FF figures are from the stage report
+(FLW-0950, FLW-0951). TT figures, clock pin slew and the SRAM lead come
+from a measurement of the stage's database with one corner loaded at a
+time, on placement parasitics with the M5 clock wire. The SRAM lead is
+the clock report's: the mean register arrival in the channel that the
+macro's pins face, less the macro's own arrival. The first pass is
+measured the same way on its own stage database. Macro figures rest on
+the typical SRAM model and are estimates.
+
+Cause
+~~~~~
+
+We read the first-pass tree buffer by buffer, before its timing repair.
+Its registers alone reached 345 to 463 ps at SS, and four things set that:
+
+* The tree builder put all nine unit gates within 50 um of the middle of
+  the core and balanced them with delay buffers in front of the gates, so
+  the gate inputs were reached at 131 to 276 ps (seven delay buffers in
+  front of the scorer lane 0 gate). Each gate then drove a wire of 6 to
+  33 ps to the root of its branch, up to 140 um away. The scorer lane 1
+  gate stood at (199, 100) um, with its registers around (151, 148) um.
+* Leaf clusters crossed macros and lanes. Two repair lane 0 leaves spanned
+  97 and 108 um. The first holds ``u_repair0/valid_pipe[0]``, the pin that
+  failed the TT slew check at sign-off::
+
+    clkbuf_leaf_15_repair0_clock  BUFx12 at (167, 61) um, 23 registers over x = 126 to 223 um, 121.8 ps at SS
+
+* The 1,841 ungated registers, in both edge strips and in the middle, hung
+  on one H-tree over the whole core. Its latest leaf at (344, 27) um was fed
+  from a branch point at (119, 100) um through two long-wire buffers and
+  reached its registers at 463 ps.
+* Inside one branch the registers spread by up to 73 ps (grower), 68 ps
+  (repair line buffer) and 67 ps (scorer lane 1), the ungated ones by
+  117 ps.
+
+Fix
+~~~
+
+flow/clock.tcl now builds the clk tree before the tree builder runs, and
+hands the tree builder only the ring clock's two nets (``-clk_nets``). The
+macro columns split the core into lanes: the edge strips, the pin channels
+and the middle, with the north and south strips above and below the
+columns. Each unit gate is a branch, and the ungated registers form one
+branch for each side of the trunk. A branch is built from the bottom up:
+
+* its registers in one lane are cut into parts of at most 40 um and 200
+  registers, each behind a tap, and each part into leaves of at most 24
+  registers within 30 um. A lane with fewer than 48 registers of a branch
+  hangs its leaves on the nearest tap of that branch if one is within 50 um;
+* the taps are grouped into branch buffers, at most six taps within 80 um;
+* the gate stands at the centroid of its branch buffers, with a fanout
+  buffer beside it where it drives more than one. An ICGx4 driving four
+  branch buffers across the core took 79 ps at SS, against 33 ps for the
+  gate and 24 ps for the fanout buffer;
+* the trunk is a centre buffer below the pin at mid height and side
+  buffers in the west channel, in the middle and in the east channel, each
+  driving at most three gates or ungated branch buffers.
+
+Trunk and gates are LVT (``BUFx24``, ``ICGx4``), as the plan asks. The
+plan says nothing of the leaves, so everything below the gates is SLVT
+(``BUFx16f`` for fanout and branch buffers, ``BUFx12f`` for taps and
+leaves). At 20 to 25 fF the ``BUFx12f`` takes 25 ps at SS against 37 ps
+for an LVT ``BUFx12``. The SLVT share at the stage is 18.0% of 101,531
+cells. The tree of clk has 841 cells: 7 trunk, 7 fanout, 33 branch and
+100 tap buffers, 546 leaves, 5 SRAM branch buffers, 20 SRAM clock buffers
+and 123 pad buffers.
+
+flow/clocked.tcl then balances the tree at SS against its latest tap, by
+pad chains of ``BUFx2_ASAP7_75t_L`` (17.3 ps each at SS). Each branch
+buffer first takes the pad that its latest tap needs, then three rounds pad
+the taps with the step measured on each tap::
+
+  [INFO FLW-0948] clock balance tree round 3: 76 pad buffers at branches, 61 at taps, target 355.7 ps at SS, worst tap off by 13.1 ps
+
+The unpadded tree reached its registers at 201 to 367 ps at SS. Its
+latest path runs through the repair line buffer gate, and the trunk alone
+takes 184 ps of it, against the plan's 155 ps for root and trunk::
+
+  clock_trunk_centre           BUFx24_L    (181, 114)  fanout 6   45.3 ps, input at  56.6 ps
+  clock_trunk_west_0           BUFx24_L    (88, 114)   fanout 3   46.4 ps, input at 122.5 ps
+  u_repair_buffer_gate/u_cell  ICGx4_L     (123, 65)   fanout 1   29.9 ps, input at 183.7 ps
+  clock_fanout_repair_buffer   BUFx16f_SL  (123, 65)   fanout 6   28.2 ps, input at 213.9 ps
+  clock_branch_repair_buffer_5 BUFx16f_SL  (188, 97)   fanout 2   30.6 ps, input at 262.2 ps
+  clock_tap_56                 BUFx12f_SL  (151, 79)   fanout 6   25.9 ps, input at 301.0 ps
+  clock_leaf_302               BUFx12f_SL  (180, 111)  fanout 16  24.2 ps, input at 336.5 ps
+
+The SRAMs no longer tap the tree's own nets. The four macros of a channel
+share an SRAM branch buffer on the fanout net of their gate, with a
+``BUFx8`` beside each clock pin, and the branch buffer is padded so that
+the group's leads at SS and FF centre on 20 ps. The taps are then balanced
+again for the load that the SRAM branch buffers add.
+
+Results
+~~~~~~~
+
+=================================  ======================  ======================
+Figure                             First pass              Tree by lane
+=================================  ======================  ======================
+clk insertion at SS (skew)         313.5 to 494.7 (181.2)  319.6 to 379.4 (59.8)
+clk insertion at TT (skew)         237.0 to 379.3 (142.3)  252.8 to 305.7 (52.8)
+clk insertion at FF (skew)         193.6 to 315.7 (122.1)  212.6 to 265.7 (53.1)
+SRAM lead at SS                    -90.6 to +104.6 ps      +9.7 to +39.0 ps
+SRAM lead at TT                    -64.0 to +87.6 ps       -0.2 to +26.8 ps
+SRAM lead at FF                    -49.3 to +78.8 ps       -6.1 to +23.1 ps
+Clock pin slew, SS / TT / FF       121.7 / 111.9 / 108.6   36.1 / 30.3 / 28.1
+Pins over 60 ps, SS / TT / FF      90 / 34 / 32            0 / 0 / 0
+ring_clk at SS (skew)              246.6 to 262.6 (16.1)   276.6 to 297.6 (21.0)
+Setup before repair at SS          -89.9 ps, 171 ends      -55.0 ps, 128 ends
+Setup WNS, TNS at SS               -0.1 ps, 0              0.0 ps, 0
+Hold WNS at SS, FF                 +10.7, +10.0 ps         +10.0, +10.0 ps
+Hold buffers (functional, shift)   4,062 + 3               2,424 + 6
+Stage time, peak memory            7.5 min, 2.6 GB         9.2 min, 2.6 GB
+=================================  ======================  ======================
+
+Skew is met at every corner with the macro pins included, and so is the
+clock pin slew with a wide margin. Insertion is met at TT and FF and missed
+at SS by 29 ps. The leads above never exceed 40 ps. Against the earliest
+register at its pins, which flow/clocked.tcl reports (FLW-0945), eight
+macros of band sets 1 and 2 and two repair line-buffer macros are clocked
+2.1 to 13.3 ps after their registers at FF, and one band macro 0.2 ps
+after them at SS.
+
+Still missed: insertion at SS. The unpadded tree is already at 367 ps,
+and the trunk and gates, which stay LVT by the plan, take 214 ps of its
+latest path. The balance ends 24 ps above its target of 355.7 ps. The
+worst tap was 13 ps off the target after the tree rounds and 22 ps after
+the SRAM branch buffers loaded the fanout nets. An SLVT trunk or fewer
+trunk stages would be the next step. Neither was tried.
+
+Failed attempts
+~~~~~~~~~~~~~~~
+
+Each was run on the same placed database through the balance, without
+timing repair. Figures are the latest unpadded tap at SS unless stated.
+
+* Gates at their register centroids driving their taps directly: the
+  gates took 46 to 125 ps, and the latest unpadded tap was at 499 ps.
+* One branch buffer for each gate: 419 ps. The branch buffer of scorer
+  lane 1 drove 19 taps over 150 um, and its wire to a tap 100 um away took
+  76 ps.
+* Gates beside their side buffer instead of at their branch centroid:
+  381 ps against 366 ps, because the fanout buffer then drove 100 um of
+  unbuffered wire.
+* A centre buffer driving all gates with no side buffers: 390 ps. The
+  wire to the grower gate took 107 ps.
+* The tree builder's long-wire repair (``-repair_clock_nets``) also
+  buffered the branch nets of this tree, which hid taps from the branch
+  pads and overpadded scorer lane 1. It is now left out.
+* SRAM taps on the tree's own nets, as before (full stage run, commit not
+  kept): a pad buffer with the wire to a macro slowed its branch by 70 ps,
+  and clk reached 283.1 to 443.0 ps at SS (159.9 ps of skew), with setup
+  at -0.2 ps after repair. Limited to branch and tap nets, the band macros
+  came 10 to 51 ps after their registers. The SRAM branch buffer beside
+  the fanout buffer, instead of at the macros, clocked band set 2 up to
+  27 ps after its registers.
+
+Not run: global and detailed route of this tree and the sign-off clocks
+check, so the routed figures are not known. The first pass came out 8%
+faster at the final report than at this stage. Port skew was not checked.

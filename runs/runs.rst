@@ -27,6 +27,8 @@ Scan chains, 6 threads      placed     +4.2 ps     0           -3.9 ps     not r
 Tree, current RTL           cts        -0.1 ps     0           +10.0 ps    --           --     SS 313-495 ps, skew 181 ps
 Global route of that tree   grt        -0.6 ps     0           -1.4 ps     0            --     M2 at 22.1%
 Detailed route, final       final      -1.2 ps     -5.2 ps     -7.3 ps     0            0      13,966 um2, 52.5%
+Tree by lane, SRAM on tree  cts        -0.2 ps     0           +10.1 ps    --           --     SS 283-443 ps, skew 160 ps
+Tree by lane                cts        0.0 ps      0           +10.0 ps    --           --     SS 320-379 ps, skew 60 ps
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
