@@ -374,6 +374,9 @@ timing repair. Figures are the latest unpadded tap at SS unless stated.
   unbuffered wire.
 * A centre buffer driving all gates with no side buffers: 390 ps. The
   wire to the grower gate took 107 ps.
+* Side buffers for at most two loads instead of three: 354 ps, and the
+  latest register after the balance at 379.6 ps against 379.4 ps, so no
+  gain.
 * The tree builder's long-wire repair (``-repair_clock_nets``) also
   buffered the branch nets of this tree, which hid taps from the branch
   pads and overpadded scorer lane 1. It is now left out.
