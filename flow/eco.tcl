@@ -1,0 +1,284 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] report.tcl]
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(KNOT_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# PARASITICS
+# Extracted as in the final report and read at every corner, so that the repair sees the slack
+# that the final report and sign-off see.
+define_process_corner -ext_model_index 0 X
+proc knot_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+knot_extract 5_4_eco_start
+knot_report eco_start
+
+# NETLIST BEFORE REPAIR
+# Only the nets whose pins change, or whose cells are added, resized or moved, lose their wires.
+proc knot_net_pins {net} {
+  return [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+}
+
+set before_inst {}
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_net {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_net [$net getName] [knot_net_pins $net]
+}
+
+remove_fillers
+source [file join [file dirname [info script]] layers.tcl]
+global_route -start_incremental
+
+# CLOCK LEAVES
+# A leaf whose register clock pins see more than leaf_slew_limit at the slow corner gets a second
+# driver of the same size on the same input, which takes the half of those registers farther from
+# the first driver along the leaf's longer side. Other loads, such as the SRAM clock taps, stay.
+# Sign-off holds register clock pins to 60 ps at the typical corner.
+set leaf_slew_limit 55.0   ;# ps, slow corner
+
+proc knot_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc knot_register_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]
+        && [[$term getMTerm] getName] eq "CLK"} {
+      lappend pins $term
+    }
+  }
+  return $pins
+}
+
+proc knot_split_leaf {net registers} {
+  global block
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::warn FLW 961 "clock net [$net getName] has no buffer driver to copy"
+    return 0
+  }
+
+  set points {}
+  foreach term $registers { lappend points [list $term {*}[knot_centre [$term getInst]]] }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set order [lsort -integer -index $axis $points]
+  set half [expr {[llength $order] / 2}]
+  set first [lrange $order 0 [expr {$half - 1}]]
+  set second [lrange $order $half end]
+  set near_end [lindex [knot_centre $driver] [expr {$axis - 1}]]
+  set first_mean [expr {[tcl::mathop::+ {*}[lmap point $first { lindex $point $axis }]] / double([llength $first])}]
+  set second_mean [expr {[tcl::mathop::+ {*}[lmap point $second { lindex $point $axis }]] / double([llength $second])}]
+  set far [expr {abs($first_mean - $near_end) > abs($second_mean - $near_end) ? $first : $second}]
+
+  set name [$net getName]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set split [odb::dbNet_create $block ${name}_split]
+  $split setSigType CLOCK
+  [$buffer findITerm Y] connect $split
+  foreach point $far {
+    set term [lindex $point 0]
+    $term disconnect
+    $term connect $split
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 2 }]] / double([llength $far]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 [format "clock leaf %s split: %d of %d registers to %s" $name [llength $far] \
+    [llength $registers] ${name}_split]
+  return 1
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers [knot_register_pins $net]
+  if {[llength $registers] < 4} continue
+  set worst 0.0
+  foreach term $registers {
+    set pin [sta::find_pin [[$term getInst] getName]/CLK]
+    if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst > $leaf_slew_limit} { lappend leaves [list $net $registers] }
+}
+set split_leaves 0
+foreach leaf $leaves { incr split_leaves [knot_split_leaf {*}$leaf] }
+utl::info FLW 963 "$split_leaves of [llength $leaves] clock leaves over $leaf_slew_limit ps split"
+
+# DESIGN RULES
+# Routed wires put a few data pins over the sign-off slew limit of 320 ps, some only at the fast
+# corner, whose Liberty allows more. The limit is set on the design for this repair alone.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# The resizer judges new buffers on estimated wires, which a routed database lacks, so a pin that
+# the extracted wires still put over the limit gets the next larger driver of the same function
+# and threshold voltage instead.
+set slew_aim 300.0   ;# ps
+
+proc knot_slow_pins {aim} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        continue
+      }
+      set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    if {$worst > $aim && $driver ne ""} { lappend found [list $driver $worst] }
+  }
+  return $found
+}
+
+proc knot_size_up {inst} {
+  set pattern {^(.*?)x([0-9p]+f?)(_ASAP7_75t_[A-Z]+)$}
+  set name [[$inst getMaster] getName]
+  if {![regexp $pattern $name -> base drive flavour]} { return 0 }
+  set area [get_property [lindex [get_lib_cells */$name] 0] area]
+  set best ""
+  foreach candidate [get_lib_cells */${base}x*$flavour] {
+    if {![regexp $pattern [get_name $candidate] -> candidate_base] || $candidate_base ne $base} continue
+    if {[get_property $candidate dont_use]} continue
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area <= $area} continue
+    if {$best eq "" || $candidate_area < [get_property $best area]} { set best $candidate }
+  }
+  if {$best eq ""} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster [get_name $best]]
+  return 1
+}
+
+set sized 0
+set slow_pins [knot_slow_pins $slew_aim]
+foreach entry $slow_pins {
+  lassign $entry inst worst
+  if {[knot_size_up $inst]} {
+    incr sized
+    utl::info FLW 964 [format "%s (%.1f ps at its loads) now %s" [$inst getName] $worst [[$inst getMaster] getName]]
+  }
+}
+utl::info FLW 965 "$sized of [llength $slow_pins] drivers over $slew_aim ps sized up"
+
+# SETUP AND HOLD
+# The margins cover the change in wiring that the incremental route brings.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
+# The constraints false-path hold from the reset pins in functional mode. The test modes time the
+# same wire from pin to the first synchronizer stage with no minimum delay, so hold on it is
+# repaired here to the same input delay, together with the shift paths while scan_en is released.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} continue
+  if {[lindex [dict get $before_inst $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set changed_insts 0
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq $now} continue
+  incr changed_insts
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [knot_net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 960 "eco: $changed_insts cells added, resized or moved, [dict size $dirty] nets changed, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+knot_extract 5_4_eco
+knot_report eco
+
+set over 0
+set worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach term [knot_register_pins $net] {
+    set slew [get_property [sta::find_pin [[$term getInst] getName]/CLK] slew_max]
+    if {$slew > $leaf_slew_limit} { incr over }
+    set worst [expr {max($worst, $slew)}]
+  }
+}
+utl::info FLW 966 [format "eco: register clock pins over %.0f ps at the slow corner: %d, worst %.1f ps" \
+  $leaf_slew_limit $over $worst]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
