@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts grt route eco final checks early report congestion image xsim ci clean
+.PHONY: all synth floorplan place cts grt route eco final checks early report congestion image final_image xsim ci clean
 all: place
 
 # INPUT STAMPS
@@ -140,6 +140,10 @@ congestion: $(PLACED)
 image: $(PLACED)
 	ODB=$(PLACED) MAP=$(BUILD)/placed.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
 	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/placed.map -rd image=$(BUILD)/placed.png -rd width=1600
+
+final_image: $(RESULTS)/6_final.odb
+	ODB=$(RESULTS)/6_final.odb MAP=$(BUILD)/final.map $(OPENROAD) -no_init -exit scripts/placement_map.tcl
+	klayout -zz -r scripts/layout_image.py -rd map=$(BUILD)/final.map -rd image=$(BUILD)/final.png -rd width=1600
 
 # FOUR-STATE SIMULATION
 # Icarus from flops at X through both resets and one strip on both streams. The bench's own
