@@ -250,6 +250,9 @@ utl::info FLW 960 "eco: $changed_insts cells added, resized or moved, [dict size
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
+# With the routed design loaded, the router took 41 GB on four threads. It is held to four, so
+# that a machine of 48 GB can run it.
+set_thread_count 4
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
