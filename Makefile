@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts grt route eco final checks early report congestion image final_image xsim ci clean
+.PHONY: all synth floorplan place cts grt route eco_trial final checks early report congestion image final_image xsim ci clean
 all: place
 
 # INPUT STAMPS
@@ -42,7 +42,6 @@ $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))
 $(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
 $(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/report.tcl))
 $(eval $(call stamp,route,flow/config.mk))
-$(eval $(call stamp,eco,flow/config.mk flow/eco.tcl flow/layers.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
 $(eval $(call stamp,final,flow/config.mk flow/final.mk flow/final.tcl flow/finished.tcl flow/report.tcl))
 
 # SRAM VIEW FOR THE FAST CORNER
@@ -89,20 +88,16 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
 # DETAILED ROUTE AND FILLERS
-route: $(RESULTS)/5_3_fillcell.odb
+route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# TIMING ECO
-# Setup, hold and slew repair on the routed database with extracted parasitics, then an
-# incremental route of the nets that it changed.
-eco: $(RESULTS)/5_route.odb
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+# TIMING ECO TRIAL
+# Setup, hold and slew repair on the routed database (runs/eco.rst). Its incremental detailed
+# route does not converge yet, so 5_4_eco.odb stays out of the final database.
+eco_trial: $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $@
-	$(ORFS) do-5_route.sdc
 
 # FINAL REPORT AND VIEWS
 # The report step writes 6_final.odb, .def, .v and .spef together.
