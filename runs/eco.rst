@@ -46,3 +46,16 @@ inserted 361 hold buffers. A shift-mode timing of that placed database
 with placement parasitics gave the reset path +19.7 ps at FF. The first
 attempt at a detailed route there ran beside the clean-checkout run and
 was stopped at 41 GB for memory.
+
+Routed run on the clean-checkout database
+-----------------------------------------
+
+On the clean run's routed database the stage split 13 leaves, sized up one
+driver, brought setup to +5.1 ps and hold to +10.0 ps before routing (24
+cells resized, 285 hold buffers; 874 cells and 1,593 nets changed, 743
+wires removed). The detailed router then reported 1,066,083 violations at
+40% of its first iteration, after 11 minutes at 40 GB, and the run was
+stopped. The incremental route evidently treated far more than the 1,593
+changed nets as open; why is not known. The stage is kept as ``make
+eco_trial``, outside the final database, and the routed margins at global
+route (runs/second_pass.rst) took its place in the flow.

@@ -129,3 +129,16 @@ confirmed on a routed database, and timing was not looked at. The
 floorplan check, which needs the placed database, was not run on the new
 feed points. The two rows for the ``rtl`` check in signoff/pending should
 be removed once a routed build has passed the check.
+
+Full flow
+---------
+
+Two later runs took this synthesis further, with the stock global-route
+repair. With the stock tree, global route ended at -68.9 ps at SS after
+1,176 hold buffers; the run was stopped at detailed route for memory. With
+the clock tree by lane, the tree closed at -1.5 ps and global route ended
+at -82.6 ps (clk 317 to 414 ps at SS). The same tree without this
+synthesis ended global route at 0.0 ps, so keeping the names costs setup
+that global route does not recover. The floorplan check passed 59 of 59
+on that placement, and ``signoff --early`` passed. The synthesis stays in
+the flow, and its timing is open.

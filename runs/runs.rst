@@ -30,6 +30,12 @@ Detailed route, final       final      -1.2 ps     -5.2 ps     -7.3 ps     0    
 Register names kept         floorplan  not run     not run     not run     not run      --     13,392 um2, 52%
 Tree by lane, SRAM on tree  cts        -0.2 ps     0           +10.1 ps    --           --     SS 283-443 ps, skew 160 ps
 Tree by lane                cts        0.0 ps      0           +10.0 ps    --           --     SS 320-379 ps, skew 60 ps
+Clean checkout, tree        cts        -1.7 ps     0           +10.0 ps    --           --     SS 333-512 ps, skew 179 ps
+Clean checkout, global      grt        -0.6 ps     0           +9.9 ps     0            --     SS 342-533 ps
+Clean checkout, final       final      -14.6 ps    -0.19 ns    -71.9 ps    0            0      13,980 um2, 52.6%
+Names kept, stock tree      grt        -68.9 ps    -1.3 ns     +1.6 ps     0            --     stopped at route
+Names kept, tree by lane    grt        -82.6 ps    -1.4 ns     +9.2 ps     0            --     SS 317-414 ps
+Tree by lane, margins       final      +17.0 ps    0           -35.7 ps    0            0      805 clock nets unextracted
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -50,3 +56,8 @@ utilization are the placement check's figures for the final database.
 The row ``Register names kept`` is the synthesis that keeps the RTL's
 register names, taken to the floorplan only for the ``rtl`` check (see the
 record on register names). Its utilization is the floorplan's.
+
+The ``Clean checkout`` rows are the sign-off run from a clean checkout of
+commit 5411b31 (runs/clean_signoff.rst); its final row is sign-off's, with
+hold the worst of all modes. The ``Names kept`` rows are runs/register_names.rst,
+and ``Tree by lane, margins`` is runs/second_pass.rst.
