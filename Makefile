@@ -37,9 +37,9 @@ endef
 
 $(eval $(call stamp,yosys,$(RTL) constraints/func.sdc flow/config.mk flow/register_names.tcl))
 $(eval $(call stamp,scan,flow/scan.tcl $(CONSTRAINTS)))
-$(eval $(call stamp,floorplan,flow/config.mk flow/setup.tcl flow/size.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl))
+$(eval $(call stamp,floorplan,flow/config.mk flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl))
 $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))
-$(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
+$(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/names.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
 $(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/report.tcl))
 $(eval $(call stamp,route,flow/config.mk))
 $(eval $(call stamp,final,flow/config.mk flow/final.mk flow/final.tcl flow/finished.tcl flow/report.tcl))
@@ -63,10 +63,7 @@ $(RESULTS)/1_synth.odb: $(BUILD)/mapped.v $(STAMPS)/scan.sum $(BUILD)/lib/fakera
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(BUILD)/core.mk: $(RESULTS)/1_synth.odb flow/size.tcl flow/setup.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/size.tcl CORE_FILE=$(CURDIR)/$@
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(BUILD)/core.mk $(STAMPS)/floorplan.sum
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # PLACEMENT
@@ -161,10 +158,10 @@ SCAN_ODB    ?= $(PLACED)
 SCAN_CHAINS ?= $(dir $(SCAN_ODB))scan_chains.txt
 SCAN_WORK    = $(BUILD)/scan
 
-$(eval $(call stamp,chains,flow/chains.tcl))
+$(eval $(call stamp,chains,flow/chains.tcl flow/names.tcl))
 $(RESULTS)/3_place.odb: $(STAMPS)/chains.sum
 
-.PHONY: scan_sim scan_timing
+.PHONY: scan_sim scan_timing names_test
 scan_sim: $(SCAN_ODB)
 	mkdir -p $(SCAN_WORK)
 	ODB=$(SCAN_ODB) NETLIST=$(SCAN_WORK)/knot_msr.v $(OPENROAD) -no_init -exit scripts/write_netlist.tcl
@@ -174,9 +171,15 @@ scan_sim: $(SCAN_ODB)
 scan_timing: $(SCAN_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_shift.tcl RUN_LOG_NAME_STEM=check_shift ODB=$(CURDIR)/$(SCAN_ODB)
 
+# NAME CHECK
+# The tree and scan scripts refuse a name that an instance or a net already has.
+names_test:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit tests/names_test.tcl
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) names_test
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) checks

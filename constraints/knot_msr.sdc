@@ -17,11 +17,14 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # TEST CONTROLS
-set scan_enable [dict get {func 0 shift 1 capture 0} $mode]
 set scan_test [dict get {func 0 shift 1 capture 1} $mode]
 
-# Scan enable holds one value in each mode, high only in shift.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable is low in functional mode. The test modes leave it free, so that its wire from the
+# port to every scan-enable pin is timed on the test clock within its input budget, and both the
+# shift and the capture paths are timed in each.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Test mode holds one value in each mode. It bypasses the reset synchronizers in shift and capture.
 set_case_analysis $scan_test [get_ports scan_mode]

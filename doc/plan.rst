@@ -358,10 +358,10 @@ Floorplan
 
 The data flow runs west to east. Input pins and line buffers sit on the
 west side, the lanes, the labeler and the grower in the middle, and the
-band memory and the output on the east side. We size the core from the synthesized
-netlist after the scan swap, so scan flops are counted. Cells, taps and
-macros take 52% of the core, and the core is 1.6 times as wide as it is
-tall:
+band memory and the output on the east side. The core was sized once, at
+the RTL freeze, from the synthesized netlist after the scan swap, so scan
+flops are counted. Cells, taps and macros take 52% of the core, and the
+core is 1.6 times as wide as it is tall:
 
 * core area = (cell area + macro area) / (0.52 - 0.005), where 0.5% of the
   core goes to taps and end caps;
@@ -381,6 +381,10 @@ Aspect ratio                           1.600
 Die, with 2.16 um from die to core     363.85 x 228.96 um
 Utilization at the floorplan           51.6%
 =====================================  ====================
+
+The flow takes die and core as these fixed figures, so a later synthesis
+or repair moves the utilization a little and the outline not at all. The
+floorplan check reports the utilization at the floorplan against 52%.
 
 A macro column is two macros stacked 84.24 um apart, 168.48 um in all. Two
 columns face each other across a channel of rows, which holds the read

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] names.tcl]
+
 # The flow sources this file inside a procedure, so what the procedures share is global.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -142,14 +144,14 @@ foreach order $chains {
   set port [$block findBTerm "scan_in\[$index\]"]
   set port_net [$port getNet]
   if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    set port_net [knot_create_net "scan_in\[$index\]"]
     $port connect $port_net
   }
   # The ports were buffered before the chains existed, so each scan input gets its own buffer
   # beside the port; the detailed placer legalizes it.
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set buffer [knot_create_inst $buffer_master "scan_in_buffer_$index"]
   [$buffer findITerm A] connect $port_net
-  set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  set net [knot_create_net "scan_in_${index}_buffered"]
   [$buffer findITerm Y] connect $net
   set box [$port getBBox]
   set core [$block getCoreArea]
@@ -164,9 +166,9 @@ foreach order $chains {
       lassign [centre $previous] from_x from_y
       lassign [centre $inst] to_x to_y
       if {abs($to_x - $from_x) + abs($to_y - $from_y) > $hop_limit} {
-        set buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_${index}_$position"]
+        set buffer [knot_create_inst $buffer_master "scan_hop_buffer_${index}_$position"]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_hop_${index}_$position"]
+        set net [knot_create_net "scan_hop_${index}_$position"]
         [$buffer findITerm Y] connect $net
         $buffer setLocation {*}[$previous getLocation]
         $buffer setPlacementStatus PLACED
@@ -189,7 +191,7 @@ foreach order $chains {
   }
   odb::dbInst_destroy [lindex $ties 0]
 
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set buffer [knot_create_inst $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation {*}[[lindex $order end] getLocation]
@@ -223,3 +225,73 @@ foreach order $chains {
 }
 close $file
 utl::info FLW 946 "$hop_buffers scan wires longer than $hop_limit um buffered"
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Left to repair, which saw it only with its case
+# analysis lifted, it was buffered as chains up to 57 buffers deep. It is built here as a fanout
+# tree instead: a buffer beside the port drives top, middle and leaf buffers, each placed at the
+# centroid of its loads, and the detailed placer legalizes them.
+proc split_points {items count} {
+  if {$count <= 1 || [llength $items] <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $count)}]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_points [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Items {x y term} in groups of at most size loads and span um, each driven by a new buffer at
+# its centroid. Returns the buffers' inputs as items.
+proc enable_level {items size span master prefix} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set tiles [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $span))) * \
+    max(1, int(ceil(([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $span)))}]
+  set count [expr {max(int(ceil([llength $items] / double($size))), $tiles)}]
+  set inputs {}
+  set index 0
+  foreach group [split_points $items $count] {
+    if {![llength $group]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set buffer [knot_create_inst $master ${prefix}_$index]
+    set net [knot_create_net ${prefix}_${index}_net]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $net
+    }
+    $buffer setLocation [expr {round($x * 1000 - [$master getWidth] / 2)}] [expr {round($y * 1000 - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+set enable_net [$block findNet scan_en]
+set enable_sinks {}
+foreach term [$enable_net getITerms] {
+  if {[$term isInputSignal]} { lappend enable_sinks [list {*}[centre [$term getInst]] $term] }
+}
+set leaf_inputs [enable_level $enable_sinks 32 25.0 [$db findMaster BUFx4f_ASAP7_75t_R] scan_enable_leaf]
+set middle_inputs [enable_level $leaf_inputs 12 80.0 [$db findMaster BUFx6f_ASAP7_75t_R] scan_enable_middle]
+set top_inputs [enable_level $middle_inputs 8 400.0 [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_top]
+set port_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set port_buffer [knot_create_inst $port_master scan_enable_port_buffer]
+set port_net [knot_create_net scan_enable_port_net]
+[$port_buffer findITerm A] connect $enable_net
+[$port_buffer findITerm Y] connect $port_net
+foreach item $top_inputs { [lindex $item 2] connect $port_net }
+lassign [port_centre scan_en] x y
+set core [$block getCoreArea]
+set x [expr {min(max(round($x * 1000), [$core xMin]), [$core xMax] - 2000)}]
+set y [expr {min(max(round($y * 1000), [$core yMin]), [$core yMax] - 2000)}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+utl::info FLW 949 [format "scan_en tree: %d loads, %d leaf, %d middle and %d top buffers behind the port buffer" \
+  [llength $enable_sinks] [llength $leaf_inputs] [llength $middle_inputs] [llength $top_inputs]]

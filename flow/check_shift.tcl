@@ -33,10 +33,9 @@ proc worst_slack {args} {
 }
 
 # CHAIN ENDS
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift mode
-# it leaves every flop behind a gate unclocked. Sign-off times those. The chain ends are timed
-# here twice: as the mode reads, and with scan_en released, which clocks every flop and keeps
-# the shift paths.
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1. The shift mode
+# leaves scan_en free, so every flop is clocked as the mode reads; the chain ends are also timed
+# with any case analysis on scan_en lifted, as the flow's repair sees them.
 proc chain_ends {label} {
   set untimed 0
   set worst_setup 1e9
@@ -73,6 +72,24 @@ set unconstrained [unconstrained_count]
 puts "INFO shift, scan_en released: $unconstrained unconstrained endpoints"
 if {$untimed} { lappend failures "$untimed scan port paths untimed with every flop clocked" }
 if {$worst_setup < 0} { lappend failures "scan port setup slack [format %.1f $worst_setup] ps" }
+
+# SCAN ENABLE
+# The wire from scan_en to every scan-enable pin is timed on the test clock.
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+set enable_pins [concat $enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]]
+set worst_enable 1e9
+set timed_enables {}
+foreach path [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set timed_enables [get_full_name [get_property $path endpoint]] 1
+  set worst_enable [expr {min($worst_enable, [get_property $path slack])}]
+}
+set untimed_enables [expr {[llength $enable_pins] - [dict size $timed_enables]}]
+puts [format "INFO scan_en: %d scan-enable pins, %d untimed, worst setup %s ps" [llength $enable_pins] $untimed_enables \
+  [expr {$worst_enable < 1e9 ? [format %.1f $worst_enable] : "none"}]]
+if {![llength $enable_pins]} { lappend failures "no scan-enable pins found" }
+if {$untimed_enables} { lappend failures "$untimed_enables scan-enable pins untimed from scan_en" }
+if {$worst_enable < 0} { lappend failures "scan_en setup slack [format %.1f $worst_enable] ps" }
 
 # SHIFT PATHS
 set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]

@@ -1,18 +1,20 @@
+source [file join [file dirname [info script]] names.tcl]
+
 # CLOCK WIRES
 # The trunk runs on M5 and M6, and the platform's clock estimate (51 ohm/um) is far above M5's 19.
 set_wire_rc -clock -layer M5
 
 # CLOCK ROOT
 # The constraints drive every input, clk too, with BUFx2_ASAP7_75t_R. Left to drive the wire to
-# the first tree buffer in the middle of the core, it took 90 ps at SS, so a strong LVT buffer
+# the first tree buffer in the middle of the core, it took 90 ps at SS, so a strong SLVT buffer
 # right inside the pin takes over all loads of the port.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set root [odb::dbInst_create $block $root_master clock_root_buffer]
-set root_net [odb::dbNet_create $block clock_root]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set root [knot_create_inst $root_master clock_root_buffer]
+set root_net [knot_create_net clock_root]
 $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
@@ -25,10 +27,10 @@ $root setPlacementStatus PLACED
 
 # CLOCK GATES
 # Every unit gate drives a branch of several hundred registers from a trunk tap. The wrapper's
-# ICGx2_ASAP7_75t_R would miss the clock slew limit there, so each becomes the LVT ICGx4 of the
+# ICGx2_ASAP7_75t_R would miss the clock slew limit there, so each becomes the SLVT ICGx4 of the
 # same pins before the tree is built. Timing repair never makes this swap, because ICG* is in
 # DONT_USE_CELLS and the resizer leaves clock-network cells alone.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -36,7 +38,7 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-utl::info FLW 940 "$gates clock gates swapped to ICGx4_ASAP7_75t_L"
+utl::info FLW 940 "$gates clock gates swapped to ICGx4_ASAP7_75t_SL"
 
 # SRAM CLOCK PINS
 # The tree builder would put the macros on a macro tree of their own, clocked well before their
@@ -62,9 +64,10 @@ utl::info FLW 942 "$macros macro clock pins taken off the tree"
 # 463 ps at SS before repair. The tree is built here instead. A path runs from the root through
 # the centre and a side buffer to the gate of its branch, then through a branch buffer, a tap for
 # part of a lane and a leaf for a cluster of registers. clocked.tcl then pads the early branches
-# and taps. Below the gates the buffers are SLVT, and the trunk and the gates stay LVT.
+# and taps. Every buffer and gate of the tree is SLVT, because the trunk and gates in LVT took
+# 214 ps of a 379 ps insertion at SS.
 global macro_boxes clearance lanes macro_bottom macro_top west_x centre_x east_x leaf_master leaf_sinks leaf_span leaves
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set trunk_loads 3
 set fanout_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -130,9 +133,8 @@ proc clear_of_macros {x y} {
 }
 
 proc new_buffer {master name point input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set inst [knot_create_inst $master $name]
+  set net [knot_create_net ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 global block pad_master pads clock_taps clock_target pad_count pad_steps tap_times pad_step branch_pads
 set block [ord::get_db_block]
@@ -68,8 +69,8 @@ proc set_pad {buffer count} {
   lassign [$buffer getLocation] x y
   set chain {}
   for {set index 0} {$index < $count} {incr index} {
-    set inst [odb::dbInst_create $block $pad_master [$buffer getName]_pad_$index]
-    set net [odb::dbNet_create $block [$buffer getName]_pad_$index]
+    set inst [knot_create_inst $pad_master [$buffer getName]_pad_$index]
+    set net [knot_create_net [$buffer getName]_pad_${index}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm Y] connect $net
@@ -197,8 +198,8 @@ foreach inst [$block getInsts] {
     }
   }
   set pin_box [[$inst findITerm clk] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
+  set buffer [knot_create_inst $buffer_master sram_clock_buffer_$index]
+  set net [knot_create_net sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
@@ -225,8 +226,8 @@ dict for {gated macros} $macros_of {
     set x [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]))}]
     set name clock_sram_[regsub {_clock$} $gated ""]_$group
-    set driver [odb::dbInst_create $block $sram_master $name]
-    set net [odb::dbNet_create $block $name]
+    set driver [knot_create_inst $sram_master $name]
+    set net [knot_create_net ${name}_net]
     $net setSigType CLOCK
     [$driver findITerm A] connect $feed
     [$driver findITerm Y] connect $net
@@ -286,8 +287,9 @@ set ::clock_tree_built 1
 read_sdc $::env(KNOT_SDC)
 
 # SCAN ENABLE
-# The constraints hold scan_en low by case analysis, which keeps its net, a load on every scan flop,
-# out of repair_design. It is released for that step alone, so that the net is buffered for slew.
+# The functional constraints hold scan_en low by case analysis, which keeps its tree, built at
+# placement, out of repair_design. It is released for that step alone, so that the tree's nets are
+# repaired for slew and capacitance too.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

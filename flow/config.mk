@@ -32,7 +32,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/register_names.tcl
 
 # FLOORPLAN
--include $(BUILD_DIR)/core.mk
+# The outline stays at its figures from the RTL freeze, so that synthesis or repair moves the
+# utilization a little and the outline not at all.
+export DIE_AREA            = 0 0 363.852 228.96
+export CORE_AREA           = 2.16 2.16 361.692 226.8
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl

@@ -67,3 +67,8 @@ max = 8448
 [[goal]]
 figure = "bench_repair_latency"
 max = 525
+
+# Outline fixed at RTL freeze: die 363.85 x 228.96 um, 52% utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 83310
