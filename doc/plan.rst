@@ -344,8 +344,12 @@ Chain     Clock         Flops
   neighbour and a chain of odd length inverts. We leave the inversion in the
   chain and record it in the chain list rather than add inverters.
 * Each ``scan_out`` is driven by a buffer beside the last flop of its chain,
-  in place of the RTL's tie. Each ``scan_in`` goes straight to the first
-  ``SI``.
+  in place of the RTL's tie. Each ``scan_in`` has a buffer beside its port.
+* ``scan_en`` drives a fanout tree from a buffer beside its port, through
+  top, middle and leaf buffers of at most 8, 12 and 32 loads. The
+  functional mode holds it low. The test modes leave it free, so its delay
+  to every scan-enable pin is timed on the 10 ns test clock within its
+  4.5 ns input budget.
 
 The chain list (``scan_chains.txt``, beside the placed database) gives each
 chain's clock, length and inversion and its flops from ``scan_in`` on. The
@@ -445,30 +449,45 @@ Clock tree
 
 The clock enters at the middle of the north edge. The farthest sinks, in
 the south corners of the core, are about 400 um of Manhattan distance
-away. We plan a trunk of LVT buffers on M5 and
-M6 (clock wire RC taken from M5) that drops south into the middle and
-branches west and east along the north and south strips, with a tap for
-each channel. The unit clock gates sit at the trunk taps.
+away. ``clk`` gets a tree of our own, built by lane
+(``flow/clock.tcl``). The macro columns split the core into lanes: the
+west and east strips, the pin channels and the middle.
+
+* A root buffer inside the pin drives a centre buffer in the middle lane,
+  which drives side buffers for the west, centre and east of the core, each
+  with at most three loads.
+* Each unit clock gate is a branch. It stands at the centroid of its branch
+  buffers, and a fanout buffer beside it drives them. The ungated registers
+  form one branch for each side.
+* A branch buffer serves the taps of one region, a tap serves up to 200
+  registers of the branch in one lane, and a leaf serves up to 24 registers
+  within 30 um.
+* Every buffer and gate of the tree is SLVT, and the trunk wires run on M5
+  to M7 (clock wire RC taken from M5).
+* Early branches and taps are padded with small buffers at their inputs
+  until their leaves meet the latest tap at SS.
+
+The SRAM clock pins are taken off the tree before it is built. Each group
+of up to four macros of a branch gets an SRAM branch buffer on the fanout
+net of its gate and a buffer beside each clock pin, padded so that the
+macros are clocked up to 40 ps ahead of the registers at their pins, which
+covers part of the macros' 50 ps hold. ``ring_clk`` is left to the stock
+tree builder.
 
 ========================  ==========
-Stage at SS               Budget
+Target at SS              Limit
 ========================  ==========
-Root, pin to trunk        30 ps
-Trunk                     125 ps
-Clock gate (ICGx4, LVT)   40 ps
-Leaves                    105 ps
-Total, against 350 ps     300 ps
+Insertion, pin to sink    350 ps
+Skew, every sink          80 ps
+SRAM lead                 0 to 40 ps
 ========================  ==========
 
-The RTL's clock gate wrapper instantiates ``ICGx2_ASAP7_75t_R``. The tree
-step will swap the gates at the trunk taps to ``ICGx4_ASAP7_75t_L``, the same
-function with pins of the same names. The SRAM clock pins will be taken off
-the tree before clock tree synthesis and hung on the register tree afterwards,
-up to 40 ps ahead of the registers around them, which covers part of the
-macros' 50 ps hold. Skew over every sink of a clock, macro pins included,
-must stay within 80 ps. The port budgets count from the mean register
-arrival, so the constraints are read again after the tree
-(``clock_tree_built``) before timing repair.
+Skew counts every sink of a clock, macro pins included, at every corner.
+The port budgets count from the mean register arrival, so the constraints
+are read again after the tree (``clock_tree_built``) before timing repair.
+The RTL's clock gate wrapper instantiates ``ICGx2_ASAP7_75t_R``, and the
+tree step swaps each gate to ``ICGx4_ASAP7_75t_SL``, the same function with
+pins of the same names.
 
 Power grid
 ----------
