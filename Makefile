@@ -189,12 +189,12 @@ FINAL      = $(RESULTS)/6_final.odb
 OWN        = build/signoff/own
 SOURCES    = signoff/knot_msr.sources.toml
 PARASITICS = build/signoff/knot_msr/parasitics
-OWN_CHECKS = scan_sim xsim clock_report vt_share floorplan_final
+OWN_CHECKS = scan_sim xsim clock_report label_loop vt_share floorplan_final
 # SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff sources clock_report vt_share floorplan_final
+.PHONY: signoff sources clock_report label_loop vt_share floorplan_final
 
 signoff: $(FINAL) $(RESULTS)/6_final.gds
 	mkdir -p $(OWN)
@@ -222,6 +222,18 @@ clock_report: $(FINAL)
 	echo "parasitics: slow $$slow, fast $$fast"; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  ODB=$(CURDIR)/$(FINAL) SDC=constraints/func.sdc SLOW_SPEF=$$slow FAST_SPEF=$$fast
+
+# The labeler's loop at SS, with the same choice of extraction. LOOP_ODB can name another run's
+# database, which takes the flow's SPEF beside it unless LOOP_SPEF names one.
+LOOP_ODB ?= $(FINAL)
+LOOP_SDC ?= constraints/func.sdc
+
+label_loop: $(LOOP_ODB)
+	spef=$(PARASITICS)/SS.spef; [ -f $$spef ] || spef=$(RESULTS)/6_final.spef; \
+	[ "$(LOOP_ODB)" = "$(FINAL)" ] || spef=$(dir $(LOOP_ODB))6_final.spef; \
+	$(if $(LOOP_SPEF),spef=$(LOOP_SPEF);) echo "parasitics: $$spef"; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/label_loop.tcl RUN_LOG_NAME_STEM=label_loop \
+	  ODB=$(abspath $(LOOP_ODB)) SDC=$(LOOP_SDC) SPEF=$$spef
 
 vt_share: $(FINAL)
 	ODB=$(FINAL) $(OPENROAD) -no_init -exit scripts/vt_share.tcl

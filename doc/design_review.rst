@@ -161,7 +161,8 @@ Minor
      - The label loop had about one gate level to spare, and a "smaller label
        wins" rule would add about eight.
      - The merge winner is chosen by position.
-     - Placed loop slack, recorded with each restructuring
+     - Placed loop slack, recorded with each restructuring, and
+       ``make label_loop`` on the routed database
    * - R16
      - About 10,000 scan flops and the macros' 50 ps hold were
        underestimated.

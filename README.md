@@ -43,6 +43,7 @@ sign-off extraction and one tree buffer's name clashes with a net
 | RTL line and branch coverage | 90% | lines 100%, branches 99.7% | `signoff` coverage |
 | Setup at SS, placed, 5% OCV, 30 ps uncertainty | 0 ps (placement: -47 ps) | +4.2 ps (TNS 0) | placement with scan chains, commit 2d9dffc |
 | Setup at SS, routed, `func` | 0 ps | -14.6 ps on 33 endpoints (missed) | `signoff` slack |
+| Label loop at SS, routed | one cycle at 943 ps, no added latency | +275.0 ps on the second pass database, its tree nets renamed so that the SPEF reads (`runs/label_loop.rst`) | `make label_loop` |
 | Hold, routed | 0 ps | `func` -3.7 ps at SS, -4.1 ps at FF; `shift` and `capture` -71.9 ps on one reset path (missed) | `signoff` slack |
 | Clock insertion delay at SS, FF | at most 350 ps | 466.7 ps (missed), 296.6 ps | `make clock_report` |
 | Clock skew at SS, FF | at most 80 ps | 167.3 ps, 113.1 ps (missed) | `make clock_report` |
@@ -128,7 +129,7 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make eco_trial` | The post-route ECO stage on the routed database, outside the final database (`runs/eco.rst`) |
 | `make final_image` | The layout picture of the final database |
 | `make views` | The hand-off views of the final database in `build/views` (`doc/integration.rst`) |
-| `make clock_report`, `make vt_share`, `make floorplan_final` | The project's own checks of the final database |
+| `make clock_report`, `make label_loop`, `make vt_share`, `make floorplan_final` | The project's own checks of the final database |
 | `make image` | The layout picture of the placed design |
 | `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
