@@ -160,14 +160,14 @@ Regions
 ~~~~~~~
 
 Regions are found in each band on its own. Two motion pixels of one band
-touch when they are 8-connected, and a region is a connected set of motion
-pixels of one band. A region never crosses a band edge, so a moving object
-across a band edge is split into separate regions, and each part needs a
-strong pixel of its own.
+touch when they are 8-connected (the diagonal rule below narrows this in the
+ECO revision), and a region is a connected set of motion pixels of one band.
+A region never crosses a band edge, so a moving object across a band edge is
+split into separate regions, and each part needs a strong pixel of its own.
 
 Pixels are visited in raster order within the band. A motion pixel opens a
 region when none of its earlier neighbours in the band, (y, x-1),
-(y-1, x-1), (y-1, x) and (y-1, x+1), is a motion pixel. The openings of a
+(y-1, x-1), (y-1, x) and (y-1, x+1), touches it. The openings of a
 band are numbered from 0. A region is kept when it holds a strong pixel or
 an opening numbered ``LABEL_ENTRIES - 1`` or more. ``LABEL_ENTRIES`` is 32,
 so the first 31 openings of a band get their own label table entries and
@@ -177,6 +177,38 @@ every later one shares the last entry, which is always kept. The status bit
 
 A pixel is kept when it is a motion pixel of a kept region (hysteresis with
 the weak and strong classes as the two thresholds).
+
+Diagonal rule
+~~~~~~~~~~~~~
+
+The ECO revision has one more configuration bit, ``diagonal_rule``. With it
+clear the ECO revision behaves exactly as the base revision. With it set, a
+weak pixel may join a region through a diagonal neighbour only if one of the
+two orthogonal neighbours that it shares with that neighbour is also a motion
+pixel.
+
+The rule covers every diagonal pair with a weak pixel at either end. Were it
+to cover only the later pixel in raster order, a strong pixel below a weak one
+would join it and a strong pixel above would not, and the regions would
+change with the scan direction. A shared orthogonal neighbour that is a
+motion pixel touches both pixels of the pair itself, so a diagonal that
+passes the rule adds nothing to the regions. With ``diagonal_rule`` set, two
+motion pixels therefore touch when:
+
+* they are orthogonal neighbours, whatever their classes, or
+* they are diagonal neighbours and both are strong.
+
+Regions, openings and kept pixels follow from this as above. A weak pixel
+whose only motion neighbours are diagonal opens a region of its own, and that
+region is kept only through the shared last entry.
+
+The two orthogonal neighbours shared by a diagonal pair lie in the pair's own
+two rows and two columns, so the rule never looks outside the band or the
+strip and never uses a mirrored pixel. Diagonal pairs across a band edge do
+not touch in either revision. At the strip's first and last columns the rule
+is the same as inside. The two pixels of a beat are orthogonal neighbours and
+touch whenever both are motion pixels, and a diagonal pair that spans two
+beats follows the same rule as any other.
 
 Weights
 ~~~~~~~
@@ -230,17 +262,26 @@ lies between comp and rebuilt, within 16 bits.
 Register ring
 -------------
 
-The ring is one serial chain of 385 flip-flops on ``ring_clk``. Position 0
-takes ``ring_in`` and position 384 drives ``ring_out``. Positions 0 to 382
-hold the configuration, positions 383 and 384 the status.
+The ring is one serial chain of L flip-flops on ``ring_clk``. The ECO
+revision appends ``diagonal_rule`` to the configuration, so the status
+positions move up by one:
+
+==========  ======  ===================  ====================  ========
+Revision    L       Configuration        ``label_overflow``    ``idle``
+==========  ======  ===================  ====================  ========
+Base        385     Positions 0 to 382   383                   384
+ECO         386     Positions 0 to 383   384                   385
+==========  ======  ===================  ====================  ========
+
+Position 0 takes ``ring_in`` and position L-1 drives ``ring_out``.
 
 An access holds ``ring_shift`` high for 2 + N rising edges of ``ring_clk``.
 The first two edges of every access shift nothing. Each later edge moves
 every position p to p+1 and loads ``ring_in`` into position 0, so a full
-access has N = 385. Before the first shifting edge ``ring_out`` shows
-position 384, and after shifting edge m it shows what position 384-m held
+access has N = L. Before the first shifting edge ``ring_out`` shows
+position L-1, and after shifting edge m it shows what position L-1-m held
 before the access. A bit driven on ``ring_in`` at shifting edge m of a full
-access ends in position 385-m. ``ring_in`` and ``ring_shift`` are sampled at
+access ends in position L-m. ``ring_in`` and ``ring_shift`` are sampled at
 rising edges of ``ring_clk`` and must meet its input budget. While
 ``ring_shift`` is low the status positions load their current values at
 every edge, and the configuration holds. Bits shifted into status positions
@@ -258,8 +299,10 @@ Position  Width    Field                 Default    Meaning
                                          160, 256
 63        16 x 12  ``noise_offset[s]``   256        Noise variance at level 0, segment s
 255       16 x 8   ``noise_slope[s]``    8          Noise variance slope, 8 fractional bits
-383       1        ``label_overflow``    0          Status: a band overflowed the label table
-384       1        ``idle``              1          Status: the core is stopped
+383       1        ``diagonal_rule``     0          ECO revision only: diagonal joins of weak
+                                                    pixels need a shared motion neighbour
+L-2       1        ``label_overflow``    0          Status: a band overflowed the label table
+L-1       1        ``idle``              1          Status: the core is stopped
 ========  =======  ====================  =========  ==========================================
 
 A field of width w at position p holds bit b at position p+b. Field i of an

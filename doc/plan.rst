@@ -201,6 +201,48 @@ flag into its root, and the second reads keep[l] = strong[root(l)]. The
 last pair's merges are applied to the shadow as its entries pass. The keep
 vector reaches the grower 137 cycles after the band's last class pair.
 
+Diagonal rule
+~~~~~~~~~~~~~
+
+The ECO revision adds the diagonal rule of the interface note, enabled by
+``diagonal_rule`` at ring position 383. The labeler reads the bit directly,
+like the rest of the configuration. The rule changes only the link terms that
+the resolve stage registers for the loop, and one field of the extraction
+stage. The loop, the table and the bypass are those of the base revision, so
+the rule adds no loop delay, and with the bit clear every term reduces to the
+base revision's.
+
+With the rule set, the left and upper neighbours of a pixel link when they are
+motion pixels, and its two upper diagonal neighbours only when both pixels
+are strong. L and U no longer always share a root when both are motion
+pixels, because the diagonal between them may be missing, and the base
+merge structure needs three additions:
+
+* Pixel 0 merges U's root into its label whenever L and U are both motion
+  pixels. When they already share a root the merge changes nothing. The
+  retired root comes from the slot of upper pixel 2c+1, which holds U's root
+  too when 2c+1 is a motion pixel, since the two are orthogonal neighbours.
+  When 2c+1 is still, the extraction stage loads the label of upper pixel 2c
+  into that slot, which the base revision never reads for a still pixel.
+* Pixel 1 needs the same join of its left and upper neighbours (pixel 0 and
+  upper pixel 2c+1) when upper pixel 2c is still. Pixel 0's merge does it,
+  because its retired slot already holds the root of 2c+1.
+* Two strengths are needed that the resolve stage does not hold. The held
+  motion flag of upper pixel 2c-1 serves only the next pixel 0's diagonal, so
+  with the rule set it is stored only for a strong pixel. The strength of
+  upper pixel 2c matters only when upper pixel 2c+1 is still, so the
+  extraction stage marks that still pixel with the unused class code 3, and
+  code 3 counts as still everywhere else.
+
+Every merge still retires the root in one of the two upper slots, so a pair
+makes at most two merges as before. The rule costs the ring flop and about
+30 gates ahead of the loop, and no other flop.
+
+The diagonal between pixel 1 and upper pixel 2c+2 passes the rule when pixel
+2c+2 is a motion pixel, and that pixel arrives with the next pair. The join
+is then made by the next pixel 0, which sees both as its L and U, so no pixel
+is ever held for the next pair.
+
 Band memory and rotation
 ------------------------
 
@@ -277,6 +319,11 @@ chain flops themselves, behind a ring clock gate that opens from the third
 bit moves. The status bits sit on the free-running ring clock, load through
 synchronizers while the ring is not shifting and shift with the chain
 otherwise.
+
+The ECO revision appends ``diagonal_rule`` as configuration position 383,
+between ``noise_slope`` and the status bits, with a reset value of 0. The
+ring grows from 385 to 386 flops, and the new flop sits behind the same ring
+clock gate and in scan chain 19 with the rest of the ``ring_clk`` domain.
 
 Clocks, resets and modes
 ------------------------
