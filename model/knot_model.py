@@ -28,6 +28,7 @@ FIELDS = (
     ("weight", 27, 9, 4),
     ("noise_offset", 63, 12, 16),
     ("noise_slope", 255, 8, 16),
+    ("diagonal_rule", 383, 1, 1),
 )
 
 
@@ -41,6 +42,7 @@ def default_config():
         "weight": [0, 64, 160, 256],
         "noise_offset": [256] * 16,
         "noise_slope": [8] * 16,
+        "diagonal_rule": 0,
     }
 
 
@@ -134,8 +136,11 @@ def score(strip, config):
 
 
 # REGIONS
-def band_regions(classes, label_entries):
-    """Label the 8-connected motion regions of one band.
+def band_regions(classes, label_entries, diagonal_rule=False):
+    """Label the motion regions of one band.
+
+    Motion pixels touch when they are 8-connected. With the diagonal rule, diagonal
+    neighbours touch only when both are strong.
 
     Returns the region of every pixel (the number of the region's first
     opening, -1 for a still pixel), the opening number of every opening pixel
@@ -143,6 +148,7 @@ def band_regions(classes, label_entries):
     """
     rows, columns = classes.shape
     motion = classes != STILL
+    strong = classes == STRONG
     parent = {}
 
     def find(node):
@@ -165,7 +171,8 @@ def band_regions(classes, label_entries):
         for x in np.flatnonzero(motion[y]):
             earlier = [(y, x - 1), (y - 1, x - 1), (y - 1, x), (y - 1, x + 1)]
             earlier = [label[v, u] for v, u in earlier
-                       if 0 <= v and 0 <= u < columns and motion[v, u]]
+                       if 0 <= v and 0 <= u < columns and motion[v, u]
+                       and not (diagonal_rule and u != x and v != y and not (strong[y, x] and strong[v, u]))]
             if not earlier:
                 openings[y, x] = count
                 label[y, x] = count
@@ -187,7 +194,7 @@ def band_regions(classes, label_entries):
     return region, openings, kept, count > reserved
 
 
-def regions(classes, label_entries=LABEL_ENTRIES):
+def regions(classes, label_entries=LABEL_ENTRIES, diagonal_rule=False):
     rows = classes.shape[0]
     region = np.full(classes.shape, -1, dtype=np.int64)
     openings = np.full(classes.shape, -1, dtype=np.int64)
@@ -195,7 +202,7 @@ def regions(classes, label_entries=LABEL_ENTRIES):
     overflow = False
     for top in range(0, rows, BAND_ROWS):
         band = slice(top, top + BAND_ROWS)
-        result = band_regions(classes[band], label_entries)
+        result = band_regions(classes[band], label_entries, diagonal_rule)
         region[band], openings[band], kept[band], band_overflow = result
         overflow |= band_overflow
     return region, openings, kept, overflow
@@ -280,7 +287,7 @@ def run_strip(strip, config, label_entries=LABEL_ENTRIES):
     assert strip.min() >= 0 and strip.max() < (1 << SAMPLE_BITS)
 
     classes, energy, variance = score(strip, config)
-    region, openings, kept, overflow = regions(classes, label_entries)
+    region, openings, kept, overflow = regions(classes, label_entries, bool(config.get("diagonal_rule", 0)))
     index = weight_indices(kept)
     colors, direction = repair(strip, index, config)
 
@@ -296,6 +303,7 @@ def run_strip(strip, config, label_entries=LABEL_ENTRIES):
         "weight_index": index,
         "direction": direction,
         "label_overflow": overflow,
+        "diagonal_rule": bool(config.get("diagonal_rule", 0)),
     }
 
 
@@ -395,7 +403,8 @@ def summary(result, label_entries=LABEL_ENTRIES):
     if np.any(classes != STILL):
         line += f", smallest on a motion pixel {ratio[classes != STILL].min():.1f}"
     lines.append(line)
-    lines.append(f"label_overflow {int(result['label_overflow'])} (LABEL_ENTRIES {label_entries})")
+    lines.append(f"label_overflow {int(result['label_overflow'])} (LABEL_ENTRIES {label_entries}), "
+                 f"diagonal_rule {int(result['diagonal_rule'])}")
     return "\n".join(lines)
 
 
@@ -406,9 +415,13 @@ def main():
     parser.add_argument("--dump", metavar="DIR",
                         help="write classes, kept mask, weight indices and the recomputed expect files")
     parser.add_argument("--label-entries", type=int, default=LABEL_ENTRIES)
+    parser.add_argument("--diagonal-rule", type=int, choices=(0, 1),
+                        help="override ring position 383 (ECO revision), which the case sets otherwise")
     args = parser.parse_args()
 
     strip, config = read_case(args.case)
+    if args.diagonal_rule is not None:
+        config["diagonal_rule"] = args.diagonal_rule
     result = run_strip(strip, config, args.label_entries)
     print(summary(result, args.label_entries))
     if args.dump:

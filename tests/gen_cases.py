@@ -908,6 +908,166 @@ def extremes(rng):
     return strip, config, result
 
 
+# DIAGONAL RULE
+# Noise-free flat picture at green level 8192, where n is 512 and V is 8192 on every pixel, so a
+# lone e of 8192 raises 16E/V by 16 on each of its eight neighbours' corners and by 64 at itself.
+DIAGONAL_LEVEL = 8192
+DIAGONAL_SIZES = {"weak": 76, "strong": 89, "side": 53, "cross": 202}   # |g| >> 2 of a pixel of each kind
+DIAGONAL_VARIANTS = ("alone", "upper side", "lower side", "strong lower", "strong lower upper side",
+                     "strong lower lower side", "both strong", "strong crossing")
+DIAGONAL_ROW = 6                  # row of the lower block's corner within its band
+DIAGONAL_FIRST = 40
+DIAGONAL_PITCH = 16
+FILLER_ROW = 1
+FILLER_FIRST = 600
+SENTINEL_ROW = 11
+SENTINEL_FIRST = 400
+FIELD_PATCHES = ((2, 0), (2, 992), (3, 320), (3, 640))   # band and first column of 32
+FIELD_ROWS = (2, 14)
+FIELD_DENSITY = 0.2
+FIELD_SIZES = (60, 110)
+
+
+def diagonal_probe_outcome(variant, rule):
+    """Whether the probe's weak block is kept, with the rule clear or set."""
+    if variant in ("both strong", "strong crossing"):
+        return True
+    return not rule or variant not in ("alone", "strong lower")
+
+
+def diagonal(rng):
+    """Two 2x2 blocks that meet only at one corner pixel each, one weak and one strong.
+
+    Band 0 puts the lower block's corner on even columns and band 1 on odd ones, each with the
+    upper block up left and up right. In the strong crossing the two corners are the tips of two
+    strong crosses, so the lower tip opens no region only if the diagonal joins them. Bands 2 and 3 hold random patches, two of them on the strip
+    edges.
+    """
+    config = km.default_config()
+    config.update(frame_bands=4, reference_shot=1, weak_threshold=96, strong_threshold=136,
+                  weight=[0, 96, 192, 256])
+    rows = km.strip_rows(config)
+    size = np.zeros((rows, km.WIDTH), dtype=np.int64)
+
+    def block(row, column, kind, down, across):
+        for dy in (0, down):
+            for dx in (0, across):
+                size[row + dy, column + dx] = DIAGONAL_SIZES[kind]
+
+    # probes: the lower corner at (row, x) and the upper corner at (row - 1, x + across)
+    probes = []
+    for band in (0, 1):
+        column = DIAGONAL_FIRST
+        row = band * km.BAND_ROWS + DIAGONAL_ROW
+        for across in (-1, 1):
+            for variant in DIAGONAL_VARIANTS:
+                x = column + band
+                lower = "strong" if variant.startswith("strong") or variant == "both strong" else "weak"
+                upper = "weak" if lower == "strong" and variant not in DIAGONAL_VARIANTS[6:] else "strong"
+                if variant == "strong crossing":
+                    size[row + 1, x] = DIAGONAL_SIZES["cross"]
+                    size[row - 2, x + across] = DIAGONAL_SIZES["cross"]
+                else:
+                    block(row, x, lower, 1, -across)
+                    block(row - 1, x + across, upper, -1, across)
+                if variant.endswith("upper side"):
+                    size[row - 1, x] = DIAGONAL_SIZES["side"]
+                if variant.endswith("lower side"):
+                    size[row, x + across] = DIAGONAL_SIZES["side"]
+                probes.append((variant, band, across, row, x))
+                column += DIAGONAL_PITCH
+
+    # random patches
+    for band, first in FIELD_PATCHES:
+        top = band * km.BAND_ROWS
+        area = (slice(top + FIELD_ROWS[0], top + FIELD_ROWS[1]), slice(first, first + 32))
+        chosen = rng.random(size[area].shape) < FIELD_DENSITY
+        size[area] = np.where(chosen, rng.integers(*FIELD_SIZES, chosen.shape), 0)
+
+    def picture():
+        g = np.where(rng.random(size.shape) < 0.5, -1, 1) * (4 * size + rng.integers(0, 4, size.shape))
+        return Picture(np.full(size.shape, 6000), np.full(size.shape, 4000),
+                       np.full(size.shape, DIAGONAL_LEVEL), np.where(size > 0, g, 0))
+
+    # Strong fillers before the probes and two weak sentinels after them put the rule's openings
+    # at exactly 30 before the first sentinel, so one opening more or less keeps or drops one.
+    sentinels = []
+    for band in (0, 1):
+        for k in range(2):
+            row, column = band * km.BAND_ROWS + SENTINEL_ROW, SENTINEL_FIRST + 8 * k
+            block(row, column, "weak", 1, 1)
+            sentinels.append((band, k, row, column))
+    strip = picture().strip()
+    for band in (0, 1):
+        opened = km.run_strip(strip, dict(config, diagonal_rule=1))["openings"][band * km.BAND_ROWS:][:km.BAND_ROWS]
+        missing = km.LABEL_ENTRIES - int(np.count_nonzero(opened >= 0))
+        require(missing >= 0, f"band {band} opens too often for its sentinels")
+        for k in range(missing):
+            block(band * km.BAND_ROWS + FILLER_ROW, FILLER_FIRST + 8 * k, "strong", 1, 1)
+    strip = picture().strip()
+
+    results = [km.run_strip(strip, dict(config, diagonal_rule=rule)) for rule in (0, 1)]
+    for rule, result in enumerate(results):
+        describe(f"diagonal, rule {rule}", config, result, [])
+        classes, kept, openings = result["classes"], result["kept"], result["openings"]
+
+        for variant, band, across, row, x in probes:
+            name = f"{variant} probe at row {row}, column {x}"
+            if variant == "strong crossing":
+                tips = classes[row, x], classes[row - 1, x + across]
+                sides = classes[row - 1, x], classes[row, x + across]
+                require(tips == (km.STRONG, km.STRONG) and sides == (km.STILL, km.STILL), f"{name} has the wrong classes")
+                require(openings[row, x] < 0 and result["region"][row, x] == result["region"][row - 1, x + across],
+                        f"{name} is not joined at its tips")
+                continue
+            lower = np.zeros(classes.shape, dtype=bool)
+            upper = np.zeros(classes.shape, dtype=bool)
+            lower[row:row + 2, min(x, x - across):max(x, x - across) + 1] = True
+            upper[row - 2:row, min(x, x + 2 * across) + 1:max(x, x + 2 * across)] = True
+            weak_block, strong_block = (lower, upper) if variant in DIAGONAL_VARIANTS[:3] else (upper, lower)
+            require(np.all(classes[strong_block] == km.STRONG), f"{name} has a strong block that is not strong")
+            require(np.all((classes[weak_block] == km.STRONG) == (variant == "both strong"))
+                    and np.all(classes[weak_block] != km.STILL), f"{name} has the wrong classes")
+            sides = [(row - 1, x), (row, x + across)]
+            for (y, u), moving in zip(sides, (variant.endswith("upper side"), variant.endswith("lower side"))):
+                require(classes[y, u] == (km.WEAK if moving else km.STILL), f"{name} has the wrong side at {y}, {u}")
+            outcome = diagonal_probe_outcome(variant, rule)
+            require(np.all(kept[strong_block]) and np.all(kept[weak_block]) == outcome
+                    and np.any(kept[weak_block]) == outcome, f"{name} has the wrong outcome")
+            require(openings[lower | upper].max() < km.LABEL_ENTRIES - 1, f"{name} opens after the table is full")
+
+        for band, k, row, column in sentinels:
+            area = (slice(row, row + 2), slice(column, column + 2))
+            number = int(openings[area].max())
+            require(np.all(classes[area] == km.WEAK), f"sentinel {k} of band {band} is not weak")
+            if rule:
+                require(number == km.LABEL_ENTRIES - 2 + k, f"sentinel {k} of band {band} opens as {number}")
+            require(np.all(kept[area]) == (number >= km.LABEL_ENTRIES - 1), f"sentinel {k} of band {band} is wrongly kept")
+        print("  probe outcomes as planned, sentinels open as "
+              + ", ".join(str(int(openings[r:r + 2, c:c + 2].max())) for _, _, r, c in sentinels))
+
+    # every weak block shows a change of its weight at the output
+    rebuilt, _ = km.repair(strip, np.full(results[0]["classes"].shape, 3), dict(config, weight=[256] * 4))
+    shows = np.any(rebuilt != km.composite(strip), axis=2)
+    for variant, band, across, row, x in probes:
+        require(shows[row - 2:row + 2, min(x, x + 2 * across):max(x, x + 2 * across) + 1].any()
+                or variant == "strong crossing", f"{variant} probe at {row}, {x} does not show")
+    for band, k, row, column in sentinels:
+        require(shows[row:row + 2, column:column + 2].any(), f"sentinel {k} of band {band} does not show")
+
+    # the two settings differ at the output wherever a probe outcome differs
+    changed = np.any(results[0]["colors"] != results[1]["colors"], axis=2)
+    for variant, band, across, row, x in probes:
+        if diagonal_probe_outcome(variant, 0) != diagonal_probe_outcome(variant, 1):
+            require(changed[row - 2:row + 2, x - 3:x + 4].any(), f"{variant} probe at {row}, {x} does not show")
+    field = slice(2 * km.BAND_ROWS, 4 * km.BAND_ROWS)
+    differ = np.count_nonzero(results[0]["kept"][field] != results[1]["kept"][field])
+    print(f"  random patches: kept pixels that the rule changes {differ}, outputs that differ "
+          f"{np.count_nonzero(changed[field])}")
+    require(differ > 0 and np.count_nonzero(changed[field]) > 0, "the rule changes nothing in the random patches")
+    return strip, config, results
+
+
 # MAIN
 def main():
     start = time.time()
@@ -917,6 +1077,9 @@ def main():
                         ("dense", dense), ("extremes", extremes)):
         strip, config, result = build(rng)
         km.write_case(target / name, strip, config, result)
+    strip, config, results = diagonal(rng)
+    for name, rule in (("diagonal", 0), ("diagonal_rule", 1)):
+        km.write_case(target / name, strip, dict(config, diagonal_rule=rule), results[rule])
     print(f"generated in {time.time() - start:.1f} s")
 
 
