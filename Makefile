@@ -301,3 +301,27 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ECO REVISION
+# The diagonal rule stands as a patch on the frozen RTL and its testbenches, applied to copies in
+# build/eco. The bench runs there on the ECO revision with the rule clear and set, and the base
+# revision runs the diagonal case with the rule clear.
+ECO       = build/eco
+ECO_PATCH = eco/diagonal_link.patch
+ECO_OUT  ?= $(ECO)/signoff
+
+.PHONY: eco_rtl eco_bench
+eco_rtl: $(ECO)/patched
+
+$(ECO)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv) tb/knot_msr_tb.sv tb/xsim/knot_msr_xsim_tb.sv
+	rm -rf $(ECO)/rtl $(ECO)/tb $@
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	patch -p1 -d $(ECO) --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	touch $@
+
+eco_bench: $(ECO)/patched
+	python3 eco/bench_config.py --work $(ECO)
+	for set in eco eco_more base; do \
+	  $(SIGNOFF) run $(ECO)/bench_$$set.toml --only design,bench --out $(ECO_OUT)/$$set -j $(NUM_CORES) || exit 1; \
+	done

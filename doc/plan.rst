@@ -222,8 +222,10 @@ merge structure needs three additions:
   pixels. When they already share a root the merge changes nothing. The
   retired root comes from the slot of upper pixel 2c+1, which holds U's root
   too when 2c+1 is a motion pixel, since the two are orthogonal neighbours.
-  When 2c+1 is still, the extraction stage loads the label of upper pixel 2c
-  into that slot, which the base revision never reads for a still pixel.
+  For a still 2c+1, a still pixel 1 is written with the label of pixel 0 of
+  its pair while the rule is set, so the slot brings the root of upper pixel
+  2c. The base revision never reads the label of a still pixel, and the
+  grower ignores it.
 * Pixel 1 needs the same join of its left and upper neighbours (pixel 0 and
   upper pixel 2c+1) when upper pixel 2c is still. Pixel 0's merge does it,
   because its retired slot already holds the root of 2c+1.
@@ -232,11 +234,14 @@ merge structure needs three additions:
   with the rule set it is stored only for a strong pixel. The strength of
   upper pixel 2c matters only when upper pixel 2c+1 is still, so the
   extraction stage marks that still pixel with the unused class code 3, and
-  code 3 counts as still everywhere else.
+  code 3 counts as still everywhere else. The extraction reads one more bit
+  for it, bit 7 of the field of 2c, which only a strong pixel sets.
 
 Every merge still retires the root in one of the two upper slots, so a pair
 makes at most two merges as before. The rule costs the ring flop and about
-30 gates ahead of the loop, and no other flop.
+30 gates ahead of the loop, and no other flop. A generic gate-level
+synthesis of the labeler alone (Yosys, ``LABEL_ENTRIES`` 32) grows from
+4,394 to 4,407 cells, with the same 1,085 flops.
 
 The diagonal between pixel 1 and upper pixel 2c+2 passes the rule when pixel
 2c+2 is a motion pixel, and that pixel arrives with the next pair. The join

@@ -108,7 +108,9 @@ Open (each miss of the signed run is a row of `signoff/pending`):
   the grower's clock power while idle, as argued flop by flop in
   `tests/cases/README.rst` (not proved);
 - the four-state simulation covers the RTL only (`runs/xsim.rst`);
-- the ECO revision.
+- the ECO revision: its specification, model, cases and RTL patch pass the
+  bench with `diagonal_rule` clear and set (`make eco_bench`), and its
+  synthesis, layout change and sign-off are not done.
 
 ## Tools
 
@@ -126,6 +128,8 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make final` | The clock tree, global and detailed route, fill, the final database and the GDS (`make cts`, `make grt` and `make route` stop earlier) |
 | `make eco_trial` | The post-route ECO stage on the routed database, outside the final database (`runs/eco.rst`) |
+| `make eco_rtl` | The ECO revision's RTL and testbenches in `build/eco`, from `eco/diagonal_link.patch` on the frozen files |
+| `make eco_bench` | The bench on the ECO revision with `diagonal_rule` clear and set, and the `diagonal` case on the base revision (`ECO_OUT=` for the logs) |
 | `make final_image` | The layout picture of the final database |
 | `make views` | The hand-off views of the final database in `build/views` (`doc/integration.rst`) |
 | `make clock_report`, `make vt_share`, `make floorplan_final` | The project's own checks of the final database |
