@@ -320,6 +320,12 @@ frozen:
   is taken, and no further beat is offered while frozen;
 * every other state holds, including the detection of ``run``.
 
+The freeze ends at most 11 ``clk`` edges after ``ring_shift`` falls. The
+block's synchronizer sees the fall at the second or third edge, and the
+freeze holds for eight edges more. ``analysis_ready`` and ``repair_ready``
+can therefore be high again from the 10th or 11th edge after the fall, and a
+new output beat can be offered from the 11th or 12th.
+
 A ring access therefore costs time but never changes the pixel stream. The
 configuration other than ``run`` must be changed only while ``idle`` is 1.
 Changed while the core runs, the affected pixels take any mix of old and new
@@ -337,9 +343,25 @@ When the core sees ``run`` low, it finishes the strip in flight. The
 analysis stream takes the rest of that strip, the block completes its last
 row, and the repair stream takes every band up to the last band of that
 strip. ``idle`` rises after the last output beat of that strip has been taken.
-With ``run`` low at a strip boundary, the strip in flight is the one last
-completed on the analysis stream. If ``run`` is seen high again before
-``idle`` rises, the stop still completes, and a new start follows.
+If ``run`` is seen high again before ``idle`` rises, the stop still
+completes, and a new start follows.
+
+``run`` changes only inside an access, and the core samples it only while
+it is not frozen, so the core sees a new value in the first cycle after the
+freeze, before either input port can take another beat. A cleared ``run``
+counts as a stop when ``ring_shift`` stays low for at least 9 ``clk``
+periods between the access that clears it and the next access. With less
+than 7 the two freezes can merge, and the core then never sees ``run`` low.
+Two accesses are at least one ``ring_clk`` period apart, which is 10.6
+``clk`` periods in ``func``, so every stop written through the ring counts.
+
+The strip in flight is the one that the analysis stream is in when the
+freeze ends. When the stream stands exactly at a strip boundary, with the
+last beat of strip k taken and no beat of strip k+1, strip k is the strip in
+flight: the repair stream takes its remaining bands, and ``analysis_ready``
+stays low, so no beat of strip k+1 is taken. When no analysis beat has been
+taken since the start, nothing is in flight, and ``idle`` rises without
+another transfer.
 
 Resets
 ------
@@ -396,3 +418,9 @@ number of ``clk`` cycles from the transfer of a repair-stream beat to the
 transfer of its output beat. It is at most 525 for every beat, the last row
 of each band and strip included, while the streams are fed without gaps,
 ``out_ready`` is high and no ring access is in progress.
+
+The testbench reports the first figure as ``band_cycles``, the largest gap
+between the first output beats of consecutive bands. It counts from band 0
+of the first strip after a start, so the first gap is the one from band 0 to
+band 1, every later gap counts, across strip boundaries too, and the time
+before band 0 reaches the output is not part of it.

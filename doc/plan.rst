@@ -330,6 +330,25 @@ between ``noise_slope`` and the status bits, with a reset value of 0. The
 ring grows from 385 to 386 flops, and the new flop sits behind the same ring
 clock gate and in scan chain 19 with the rest of the ``ring_clk`` domain.
 
+Limitations
+-----------
+
+The chroma terms of the score, dr and db, are second differences of red and
+blue across columns, and no term compares the shots' samples of a color. A
+still vertical color edge therefore scores as motion: a step of height D in
+red or blue gives ``|dr|`` or ``|db|`` of D on the two columns that meet at the edge,
+so e grows as (D/8)^2 although every shot agrees. Horizontal edges and green
+edges do not score, because g compares the two green samples of one pixel.
+
+The ``workload`` case shows it. Its background holds a still block at rows
+20 to 31 and columns 300 to 419 that differs from its surroundings in red and
+blue. Columns 299 and 300 score strong on every row of the block and
+columns 298 and 301 weak, the right edge at columns 419 and 420 scores weak
+and strong on every row, and all these pixels are kept and repaired, while
+the block's top edge at row 20 scores still. The repair rebuilds them from
+the reference shot along the edge, so the picture changes little, but the
+mask is a false detection. Neither revision changes the scorer.
+
 Clocks, resets and modes
 ------------------------
 
