@@ -160,14 +160,14 @@ Regions
 ~~~~~~~
 
 Regions are found in each band on its own. Two motion pixels of one band
-touch when they are 8-connected, and a region is a connected set of motion
-pixels of one band. A region never crosses a band edge, so a moving object
-across a band edge is split into separate regions, and each part needs a
-strong pixel of its own.
+touch when they are 8-connected (the diagonal rule below narrows this in the
+ECO revision), and a region is a connected set of motion pixels of one band.
+A region never crosses a band edge, so a moving object across a band edge is
+split into separate regions, and each part needs a strong pixel of its own.
 
 Pixels are visited in raster order within the band. A motion pixel opens a
 region when none of its earlier neighbours in the band, (y, x-1),
-(y-1, x-1), (y-1, x) and (y-1, x+1), is a motion pixel. The openings of a
+(y-1, x-1), (y-1, x) and (y-1, x+1), touches it. The openings of a
 band are numbered from 0. A region is kept when it holds a strong pixel or
 an opening numbered ``LABEL_ENTRIES - 1`` or more. ``LABEL_ENTRIES`` is 32,
 so the first 31 openings of a band get their own label table entries and
@@ -177,6 +177,38 @@ every later one shares the last entry, which is always kept. The status bit
 
 A pixel is kept when it is a motion pixel of a kept region (hysteresis with
 the weak and strong classes as the two thresholds).
+
+Diagonal rule
+~~~~~~~~~~~~~
+
+The ECO revision has one more configuration bit, ``diagonal_rule``. With it
+clear the ECO revision behaves exactly as the base revision. With it set, a
+weak pixel may join a region through a diagonal neighbour only if one of the
+two orthogonal neighbours that it shares with that neighbour is also a motion
+pixel.
+
+The rule covers every diagonal pair with a weak pixel at either end. Were it
+to cover only the later pixel in raster order, a strong pixel below a weak one
+would join it and a strong pixel above would not, and the regions would
+change with the scan direction. A shared orthogonal neighbour that is a
+motion pixel touches both pixels of the pair itself, so a diagonal that
+passes the rule adds nothing to the regions. With ``diagonal_rule`` set, two
+motion pixels therefore touch when:
+
+* they are orthogonal neighbours, whatever their classes, or
+* they are diagonal neighbours and both are strong.
+
+Regions, openings and kept pixels follow from this as above. A weak pixel
+whose only motion neighbours are diagonal opens a region of its own, and that
+region is kept only through the shared last entry.
+
+The two orthogonal neighbours shared by a diagonal pair lie in the pair's own
+two rows and two columns, so the rule never looks outside the band or the
+strip and never uses a mirrored pixel. Diagonal pairs across a band edge do
+not touch in either revision. At the strip's first and last columns the rule
+is the same as inside. The two pixels of a beat are orthogonal neighbours and
+touch whenever both are motion pixels, and a diagonal pair that spans two
+beats follows the same rule as any other.
 
 Weights
 ~~~~~~~
@@ -230,17 +262,26 @@ lies between comp and rebuilt, within 16 bits.
 Register ring
 -------------
 
-The ring is one serial chain of 385 flip-flops on ``ring_clk``. Position 0
-takes ``ring_in`` and position 384 drives ``ring_out``. Positions 0 to 382
-hold the configuration, positions 383 and 384 the status.
+The ring is one serial chain of L flip-flops on ``ring_clk``. The ECO
+revision appends ``diagonal_rule`` to the configuration, so the status
+positions move up by one:
+
+==========  ======  ===================  ====================  ========
+Revision    L       Configuration        ``label_overflow``    ``idle``
+==========  ======  ===================  ====================  ========
+Base        385     Positions 0 to 382   383                   384
+ECO         386     Positions 0 to 383   384                   385
+==========  ======  ===================  ====================  ========
+
+Position 0 takes ``ring_in`` and position L-1 drives ``ring_out``.
 
 An access holds ``ring_shift`` high for 2 + N rising edges of ``ring_clk``.
 The first two edges of every access shift nothing. Each later edge moves
 every position p to p+1 and loads ``ring_in`` into position 0, so a full
-access has N = 385. Before the first shifting edge ``ring_out`` shows
-position 384, and after shifting edge m it shows what position 384-m held
+access has N = L. Before the first shifting edge ``ring_out`` shows
+position L-1, and after shifting edge m it shows what position L-1-m held
 before the access. A bit driven on ``ring_in`` at shifting edge m of a full
-access ends in position 385-m. ``ring_in`` and ``ring_shift`` are sampled at
+access ends in position L-m. ``ring_in`` and ``ring_shift`` are sampled at
 rising edges of ``ring_clk`` and must meet its input budget. While
 ``ring_shift`` is low the status positions load their current values at
 every edge, and the configuration holds. Bits shifted into status positions
@@ -258,8 +299,10 @@ Position  Width    Field                 Default    Meaning
                                          160, 256
 63        16 x 12  ``noise_offset[s]``   256        Noise variance at level 0, segment s
 255       16 x 8   ``noise_slope[s]``    8          Noise variance slope, 8 fractional bits
-383       1        ``label_overflow``    0          Status: a band overflowed the label table
-384       1        ``idle``              1          Status: the core is stopped
+383       1        ``diagonal_rule``     0          ECO revision only: diagonal joins of weak
+                                                    pixels need a shared motion neighbour
+L-2       1        ``label_overflow``    0          Status: a band overflowed the label table
+L-1       1        ``idle``              1          Status: the core is stopped
 ========  =======  ====================  =========  ==========================================
 
 A field of width w at position p holds bit b at position p+b. Field i of an
@@ -276,6 +319,12 @@ frozen:
 * an output beat already offered stays offered, with the same data, until it
   is taken, and no further beat is offered while frozen;
 * every other state holds, including the detection of ``run``.
+
+The freeze ends at most 11 ``clk`` edges after ``ring_shift`` falls. The
+block's synchronizer sees the fall at the second or third edge, and the
+freeze holds for eight edges more. ``analysis_ready`` and ``repair_ready``
+can therefore be high again from the 10th or 11th edge after the fall, and a
+new output beat can be offered from the 11th or 12th.
 
 A ring access therefore costs time but never changes the pixel stream. The
 configuration other than ``run`` must be changed only while ``idle`` is 1.
@@ -294,9 +343,25 @@ When the core sees ``run`` low, it finishes the strip in flight. The
 analysis stream takes the rest of that strip, the block completes its last
 row, and the repair stream takes every band up to the last band of that
 strip. ``idle`` rises after the last output beat of that strip has been taken.
-With ``run`` low at a strip boundary, the strip in flight is the one last
-completed on the analysis stream. If ``run`` is seen high again before
-``idle`` rises, the stop still completes, and a new start follows.
+If ``run`` is seen high again before ``idle`` rises, the stop still
+completes, and a new start follows.
+
+``run`` changes only inside an access, and the core samples it only while
+it is not frozen, so the core sees a new value in the first cycle after the
+freeze, before either input port can take another beat. A cleared ``run``
+counts as a stop when ``ring_shift`` stays low for at least 9 ``clk``
+periods between the access that clears it and the next access. With less
+than 7 the two freezes can merge, and the core then never sees ``run`` low.
+Two accesses are at least one ``ring_clk`` period apart, which is 10.6
+``clk`` periods in ``func``, so every stop written through the ring counts.
+
+The strip in flight is the one that the analysis stream is in when the
+freeze ends. When the stream stands exactly at a strip boundary, with the
+last beat of strip k taken and no beat of strip k+1, strip k is the strip in
+flight: the repair stream takes its remaining bands, and ``analysis_ready``
+stays low, so no beat of strip k+1 is taken. When no analysis beat has been
+taken since the start, nothing is in flight, and ``idle`` rises without
+another transfer.
 
 Resets
 ------
@@ -353,3 +418,9 @@ number of ``clk`` cycles from the transfer of a repair-stream beat to the
 transfer of its output beat. It is at most 525 for every beat, the last row
 of each band and strip included, while the streams are fed without gaps,
 ``out_ready`` is high and no ring access is in progress.
+
+The testbench reports the first figure as ``band_cycles``, the largest gap
+between the first output beats of consecutive bands. It counts from band 0
+of the first strip after a start, so the first gap is the one from band 0 to
+band 1, every later gap counts, across strip boundaries too, and the time
+before band 0 reaches the output is not part of it.
