@@ -181,3 +181,132 @@ Minor
        takes row 1), which keeps the color parity. The model follows the
        same rule.
      - ``edges``, ``workload``: motion at all four strip borders
+
+ECO revision
+------------
+
+The diagonal rule was reviewed in the same way, against the requirements,
+the plan and the interface note, before the layout change. We worked the
+cases below through the rule's specification, the model, the labeler patch
+and its bench runs.
+
+Checked without a fault:
+
+* The rule adds nothing to the label loop. The loop's logic (label choice,
+  table merge and the correction of held upper roots) is unchanged by the
+  patch, and the new terms load only the select, open and merge flops from
+  resolve-stage registers. In an unplaced ASAP7 RVT mapping of the labeler
+  at SS, 943 ps and 5% derate, the extraction into ``lookup_class_a`` with
+  the marked class has +170.6 ps (+252.1 ps in the base), and the
+  extraction's worst path still ends at ``lookup_class_b``.
+* With the bit clear the ECO labeler is sequentially equivalent to the base
+  labeler (Yosys ``equiv_induct``). The proof needs one fact from outside
+  the labeler: no stored field has class code 3, because every class comes
+  from a scorer lane. With the bit left out of ``join0`` the proof fails on
+  ``merge0``.
+* A labeler-level bench compared the patched labeler with the model on
+  246 random bands, each with the bit clear and set, motion at rows 0 and
+  15 and columns 0 and 1023, up to 50% gaps in the class stream, and
+  overflowing bands. The kept pixels and ``label_overflow`` matched on every
+  band.
+* Chain 19 holds 391 ``ring_clk`` flops before the ECO and 392 after it,
+  within its 799 and 800. The ``qualified`` crossing of ``u_ring.settings``
+  and the three-period bound on paths from ring registers to core registers
+  cover the new bit by name.
+
+Serious
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - The diagonal cases miss three one-line faults in the rule's label
+       choice. With any one of them in the patched labeler, the bench runs
+       ``diagonal_rule`` and ``stalls`` with seed 2 on it still pass:
+       ``select0_up`` gated by ``~motion_up_left`` instead of
+       ``~link_up_left0``, ``select0_up_left`` taking ``motion_up_left``
+       without the pixel's strength, and ``select1_up_right`` gated by
+       ``~motion_up`` instead of ``~link_up_left1``. Label 0 of each probe
+       band is a strong filler, so a pixel that no selection names gets
+       label 0 and is kept exactly where it should be. With the rule set and
+       every other pixel of the band still, each fault fails one of these
+       bands:
+
+       * (0, 10) weak, (4, 99) strong, (4, 100) weak, (5, 100) weak:
+         (5, 100) must be kept and is dropped;
+       * (0, 10) weak, (4, 100) weak, (4, 102) strong, (5, 101) strong:
+         (0, 10) must be dropped and is kept;
+       * (0, 10) weak, (4, 99) strong, (5, 100) weak, (10, 500) strong:
+         (5, 100) must be dropped and is kept.
+     - Proposed: open each probe band with a weak-only region that must be
+       dropped, and add the three bands above as probes.
+     - Open
+
+Minor
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - E2
+     - Setting ``diagonal_rule`` while the core runs, between two rows of a
+       band, joins region 0 of the band to an unrelated region. The interface
+       note promises only a mix of old and new settings for the affected
+       pixels. Rows labeled with the bit clear hold label 0 in a still
+       pixel 1, and ``join0`` below them retires root 0. With (0, 10) weak,
+       (2, 100) weak, (3, 99) weak and (3, 100) strong, and the bit set from
+       row 3, (0, 10) is kept and (2, 100) dropped. Either setting alone keeps
+       (2, 100), (3, 99) and (3, 100) and drops (0, 10).
+     - Proposed: the interface note says that a change of ``diagonal_rule``
+       while running can also keep or drop unrelated regions of the band in
+       flight.
+     - Open
+   * - E3
+     - The ECO flop makes chain 19 392 flops long, so the chain stops
+       inverting. The plan puts the flop in chain 19, but no step stitches
+       it: the chain script stops on a stitched design (FLW-944), and the
+       chain list beside the routed base gives 391 flops, inverting. Either
+       the flop stays off the chain, against full scan, or the list no
+       longer matches the traced chain and the shift test.
+     - Proposed: the ECO stitches the flop beside its nearest chain 19
+       neighbour, rewrites chain 19 in the list as 392 flops, not inverting,
+       and runs the chain check and the shift test on the ECO database.
+     - Open
+   * - E4
+     - The sign-off ``clock_tree`` item of ``[frozen]`` counts an added flop
+       as a change of the tree's sinks, so the flop that joins the ring's
+       clock leaf fails it. The plan does not name the exception, and the
+       ECO revision's sign-off configuration does not exist yet.
+     - Proposed: the ``[frozen]`` table of ``knot_msr_eco`` lists the flop
+       under ``except`` with the requirement's reason.
+     - Open
+   * - E5
+     - The plan's 30 gates and the generic count of 4,394 to 4,407 cells do
+       not size the layout patch, because a resynthesis moves by more than
+       the change. Simple-gate mapping gives 4,621 cells for the base
+       labeler and 4,618 for the ECO one, and an ASAP7 RVT mapping
+       restructures the whole labeler (5,349 to 5,566 cells). Copying the
+       fan-in cones of the 15 changed registers (``lookup_class_a``,
+       ``previous_motion_a`` and the select, open and merge flops) from that
+       mapping adds 123 cells, in place of 75. The ring flop, its reset
+       gate, scan stitching, buffers on the bit's wire from the north strip
+       and timing repair share the remaining 77 of the 200.
+     - Proposed: the plan sizes the patch as that cone copy, and the layout
+       change keeps unchanged cells locked so that only new cells move.
+     - Open
+
+Not checked: sign-off's ``crossings`` on an ECO netlist, so whether its
+structural search traces the labeler's clock gate for the new reader of the
+configuration (the labeler read none before), and anything of the layout
+change itself (placement, routing, timing, equivalence and instance count).
