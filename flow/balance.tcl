@@ -118,16 +118,13 @@ proc sram_lead {members corner} {
 }
 
 # Earliest and latest clock arrival, by corner, of the registers at a macro's pins: those within
-# three cells of its inputs or of its read data. Other macros are left out, since a line buffer's
-# read data feeds the next macro's write data and would set the macro's lead against its own clock.
+# three cells of its inputs or of its read data.
 proc macro_registers {inst} {
   global register_clock_pin
   if {![info exists register_clock_pin]} {
     set register_clock_pin {}
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell ref_name] eq "fakeram_256x128"} continue
-      dict set register_clock_pin [get_full_name $cell] $pin
+      dict set register_clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
     }
   }
   set macro [sta::find_instance [$inst getName]]
