@@ -31,39 +31,36 @@ foreach tap $clock_taps {
   set clock_target [expr {max($clock_target, [dict get $tap_times $name] - $count * $pad_step)}]
 }
 set branch_pads 0
-balance_taps 3 routes
+balance_taps 2 routes
 
 set sram_aim 20.0                  ;# ps ahead of the earliest register at the pins
 set sram_drivers [lmap inst [$block getInsts] {
   if {![regexp {^clock_sram_.*_\d+$} [$inst getName]] || [string match *_pad_* [$inst getName]]} continue
   set inst
 }]
-foreach driver $sram_drivers {
-  set leads {}
-  foreach term [[[$driver findITerm Y] getNet] getITerms] {
-    if {[$term isOutputSignal]} continue
-    foreach load [[[[$term getInst] findITerm Y] getNet] getITerms] {
-      set macro [$load getInst]
-      if {![[$macro getMaster] isBlock]} continue
-      set earliest [lindex [macro_registers $macro] 0]
-      set arrival [knot_clock_arrival [sta::find_pin [$macro getName]/clk] clk]
-      foreach corner {slow fast} { lappend leads [expr {[dict get $earliest $corner] - [dict get $arrival $corner]}] }
+foreach round {1 2} {
+  foreach driver $sram_drivers {
+    set leads {}
+    foreach term [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$term isOutputSignal]} continue
+      foreach load [[[[$term getInst] findITerm Y] getNet] getITerms] {
+        set macro [$load getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set earliest [lindex [macro_registers $macro] 0]
+        set arrival [knot_clock_arrival [sta::find_pin [$macro getName]/clk] clk]
+        foreach corner {slow fast} { lappend leads [expr {[dict get $earliest $corner] - [dict get $arrival $corner]}] }
+      }
     }
+    if {![llength $leads]} continue
+    set middle [expr {([tcl::mathfunc::max {*}$leads] + [tcl::mathfunc::min {*}$leads]) / 2}]
+    set have [expr {[dict exists $pads [$driver getName]] ? [llength [dict get $pads [$driver getName]]] : 0}]
+    set needed [expr {max(0, $have + int(round(($middle - $sram_aim) / $pad_step)))}]
+    if {$needed != $have} { set_pad $driver $needed }
+    utl::info FLW 953 [format "%s round %d: leads %.1f to %.1f ps, pads %d to %d" [$driver getName] $round \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $have $needed]
   }
-  if {![llength $leads]} continue
-  set middle [expr {([tcl::mathfunc::max {*}$leads] + [tcl::mathfunc::min {*}$leads]) / 2}]
-  set have [expr {[dict exists $pads [$driver getName]] ? [llength [dict get $pads [$driver getName]]] : 0}]
-  set needed [expr {max(0, $have + int(round(($middle - $sram_aim) / $pad_step)))}]
-  if {$needed != $have} { set_pad $driver $needed }
-  utl::info FLW 953 [format "%s: leads %.1f to %.1f ps, pads %d to %d" [$driver getName] \
-    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $have $needed]
+  estimate_parasitics -global_routing
 }
-
-# The pads are legalized and routed before the repair, which then starts a session of its own.
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
 
 # ROUTED MARGINS
 # The first clean run lost 14 ps of setup and 4 ps of hold from global to detailed route, and put
