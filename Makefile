@@ -39,8 +39,8 @@ $(eval $(call stamp,yosys,$(RTL) constraints/func.sdc flow/config.mk flow/regist
 $(eval $(call stamp,scan,flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,floorplan,flow/config.mk flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl))
 $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))
-$(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/balance.tcl flow/names.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
-$(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/balance.tcl flow/names.tcl flow/report.tcl))
+$(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/names.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
+$(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/report.tcl))
 $(eval $(call stamp,route,flow/config.mk))
 $(eval $(call stamp,final,flow/config.mk flow/final.mk flow/final.tcl flow/finished.tcl flow/report.tcl))
 
