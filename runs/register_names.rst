@@ -142,3 +142,42 @@ synthesis ended global route at 0.0 ps, so keeping the names costs setup
 that global route does not recover. The floorplan check passed 59 of 59
 on that placement, and ``signoff --early`` passed. The synthesis stays in
 the flow, and its timing is open.
+
+Where the setup went
+--------------------
+
+The two runs with kept names (stock tree and tree by lane) share one
+synthesized netlist and one placement, so they are a single sample. Run
+against the same tree without the names (second pass, commit 4edf623),
+the netlists are nearly alike:
+
+=============================  =============  ============
+Item                           Names kept     Without
+=============================  =============  ============
+Flops                          12,213         12,217
+Cells                          100,067        101,149
+Deepest stage-1 cone, scorer 1 25 levels      25 levels
+Stage-1 slack, synthesis only  +99.2 ps       +139.7 ps
+Setup WNS at placement         -81.8 ps       +4.6 ps
+Window flops west of x = 40 um 295            0
+=============================  =============  ============
+
+The logic depth is the same. ABC maps each module against the whole period
+from its own input ports, so it does not see the 105 ps already spent
+between the window flops in the analysis buffer and scorer lane 1, and it
+traded speed for area differently on the changed input. Removing the
+redundant ``opt_clean`` from the hook alone moved the same cone to
++67.4 ps at synthesis, so any edit of the hook gives another mapping. The
+larger effect came at placement: the window flops of scorer lane 1 spread
+west towards the line-buffer macros (x from 11 to 163 um on the worst
+path, against 71 to 117 um without the names), and the last gate of each
+stage-1 cone (an OA211x2) was left driving 12 to 25 fF to a flop 68 um
+away. The tree stage repaired that to -1.5 ps on placement wires, and
+global route found it again on the routed wires.
+
+The names synthesis stays in the flow. The clean run of this record's
+successor (runs/closure.rst) placed the same netlist on the fixed outline
+with the scan_en tree, and reached -27.2 ps at placement and -14.7 ps
+at global route, so the loss was mostly that one placement. What was not
+tried: ABC input arrival times, flat synthesis, and a second placement
+seed of the same netlist.
