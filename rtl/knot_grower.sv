@@ -194,4 +194,13 @@ module knot_grower #(
     end
   end
 
+  // CLOCK GATING
+  // The clock gate passes an edge only in reset, for the start pulse, the keep hand-off and a
+  // pass. An idle edge changes no port, so only this check sees a widened enable. It holds with
+  // scan_en low, and lets unknown terms pass because the gate runs at X before reset.
+  always @(posedge clk) begin
+    assert ((rst | start | keep_valid | grower_busy) !== 1'b0)
+      else $error("grower clocked while idle");
+  end
+
 endmodule
