@@ -238,6 +238,11 @@ because the macros have no write mask. The pass takes 1,049 cycles from the
 keep hand-off, against a window of about 7,000 before the repair band
 starts.
 
+Between passes the grower's clock gate is closed. It opens in reset, in
+the cycle of the start pulse and of the keep hand-off, and while
+``grower_busy`` is high, which lasts until the cycle after ``grow_done``.
+The freeze closes it as for the other units.
+
 Repair lanes
 ------------
 

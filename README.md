@@ -104,9 +104,11 @@ Open (each miss of the signed run is a row of `signoff/pending`):
 - the `scan_en` net is buffered as chains up to 57 buffers deep;
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
-- one mutant of the grower's clock-gate enable survives. It changes only
-  the grower's clock power while idle, as argued flop by flop in
-  `tests/cases/README.rst` (not proved);
+- one mutant of the grower's clock-gate enable still counts as a survivor
+  of the `mutants` check, which simulates the RTL without its assertions.
+  The grower's gating assertion catches it in every bench run on the RTL,
+  and that it changes no port is argued flop by flop but not proved
+  (`tests/cases/README.rst`);
 - the four-state simulation covers the RTL only (`runs/xsim.rst`);
 - the ECO revision.
 
