@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts grt route eco_trial final checks early report congestion image final_image xsim ci clean
+.PHONY: all synth floorplan place cts grt route eco_trial eco_buffers final checks early report congestion image final_image xsim ci clean
 all: place
 
 # INPUT STAMPS
@@ -98,6 +98,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 # route does not converge yet, so 5_4_eco.odb stays out of the final database.
 eco_trial: $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Ten buffers on the routed database, routed by the same steps as the ECO stage.
+eco_buffers: $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco_buffers
 
 # FINAL REPORT AND VIEWS
 # The report step writes 6_final.odb, .def, .v and .spef together.

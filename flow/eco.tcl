@@ -24,25 +24,9 @@ proc knot_extract {name} {
 knot_extract 5_4_eco_start
 knot_report eco_start
 
-# NETLIST BEFORE REPAIR
-# Only the nets whose pins change, or whose cells are added, resized or moved, lose their wires.
-proc knot_net_pins {net} {
-  return [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
-}
-
-set before_inst {}
-foreach inst [$block getInsts] {
-  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_net {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_net [$net getName] [knot_net_pins $net]
-}
-
-remove_fillers
-source [file join [file dirname [info script]] layers.tcl]
-global_route -start_incremental
+# OPENING FOR REPAIR
+source [file join [file dirname [info script]] eco_route.tcl]
+knot_eco_open
 
 # CLOCK LEAVES
 # A leaf whose register clock pins see more than leaf_slew_limit at the slow corner gets a second
@@ -202,72 +186,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verb
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_inst $name]} continue
-  if {[lindex [dict get $before_inst $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-set changed_insts 0
-set dirty {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq $now} continue
-  incr changed_insts
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [knot_net_pins $net]} {
-    dict set dirty $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $dirty {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 960 "eco: $changed_insts cells added, resized or moved, [dict size $dirty] nets changed, $destroyed wires removed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE
-# With the routed design loaded, the router took 41 GB on four threads. It is held to four, so
-# that a machine of 48 GB can run it.
-set_thread_count 4
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# ROUTING THE CHANGED NETS
+knot_eco_route eco
 
 knot_extract 5_4_eco
 knot_report eco
