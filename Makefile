@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts grt route eco_trial eco_buffers final checks early report congestion image final_image xsim ci clean
+.PHONY: all synth floorplan place cts grt route eco eco_buffers final checks early report congestion image final_image xsim ci clean
 all: place
 
 # INPUT STAMPS
@@ -42,6 +42,7 @@ $(eval $(call stamp,place,flow/config.mk flow/placed.tcl))
 $(eval $(call stamp,cts,flow/config.mk flow/cts.mk flow/clock.tcl flow/clocked.tcl flow/names.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
 $(eval $(call stamp,grt,flow/config.mk flow/grt.mk flow/layers.tcl flow/antennas.tcl flow/report.tcl))
 $(eval $(call stamp,route,flow/config.mk))
+$(eval $(call stamp,eco,flow/config.mk flow/eco.tcl flow/eco_route.tcl flow/names.tcl flow/layers.tcl flow/report.tcl constraints/func.sdc constraints/knot_msr.sdc))
 $(eval $(call stamp,final,flow/config.mk flow/final.mk flow/final.tcl flow/finished.tcl flow/report.tcl))
 
 # SRAM VIEW FOR THE FAST CORNER
@@ -90,10 +91,12 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# TIMING ECO TRIAL
-# Setup, hold and slew repair on the routed database (runs/eco.rst). Its incremental detailed
-# route does not converge yet, so 5_4_eco.odb stays out of the final database.
-eco_trial: $(RESULTS)/5_route.odb
+# TIMING ECO
+# Clock leaf, slew, setup and hold repair on the routed database, and an incremental route of the
+# changed nets only (runs/eco.rst). Its result takes the place of the filled database.
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Ten buffers on the routed database, routed by the same steps as the ECO stage.
@@ -104,8 +107,10 @@ eco_buffers: $(RESULTS)/5_route.odb
 # The report step writes 6_final.odb, .def, .v and .spef together.
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds

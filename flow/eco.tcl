@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -79,9 +80,9 @@ proc knot_split_leaf {net registers} {
   set far [expr {abs($first_mean - $near_end) > abs($second_mean - $near_end) ? $first : $second}]
 
   set name [$net getName]
-  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+  set buffer [knot_create_inst [$driver getMaster] ${name}_split]
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  set split [odb::dbNet_create $block ${name}_split]
+  set split [knot_create_net ${name}_split_net]
   $split setSigType CLOCK
   [$buffer findITerm Y] connect $split
   foreach point $far {
@@ -117,8 +118,11 @@ utl::info FLW 963 "$split_leaves of [llength $leaves] clock leaves over $leaf_sl
 # DESIGN RULES
 # Routed wires put a few data pins over the sign-off slew limit of 320 ps, some only at the fast
 # corner, whose Liberty allows more. The limit is set on the design for this repair alone.
+# scan_en, held low by the functional constraints, is released so that its tree is repaired too.
 set_max_transition 320 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # The resizer judges new buffers on estimated wires, which a routed database lacks, so a pin that
 # the extracted wires still put over the limit gets the next larger driver of the same function
