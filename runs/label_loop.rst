@@ -173,13 +173,26 @@ Script copy, ``select1_upleft``         2       ``ERROR no register of u_labeler
 
 The script copy spells ``select1_up_left`` as ``select1_upleft``.
 
+Closure run
+-----------
+
+With the tree nets named apart from their buffers (runs/closure.rst),
+``make label_loop`` read the final database of the closure run (clean
+clone of commit 506d091) with sign-off's own SS extraction, unchanged:
+
+.. code-block:: text
+
+   INFO 234 loop registers under u_labeler
+   INFO 8412 pins on the loop's data cones and clock paths, every driver annotated
+   PASS label_loop: worst setup slack +245.6 ps at a 943 ps clock, from
+        u_labeler/upper_root[2][0]$_DFF_P_/QN to u_labeler/root[23][1]$_SDFFCE_PP1P_/D
+
+The loop closes at 1.06 GHz on that database with 245.6 ps to spare and
+no added latency, against 275.0 ps on the second pass.
+
 Not checked
 -----------
 
-* The final database of the current flow was not measured. While the tree
-  script names each net after its buffer, ``make label_loop`` stops on any
-  database it builds, for the parasitics above. The net names are open in
-  flow/clock.tcl.
 * Only setup at SS was timed. Hold of the loop and the FF corner are left
   to sign-off.
 * Paths into the loop from outside it, from the resolve stage into the
