@@ -45,9 +45,79 @@ Stage          Setup WNS, SS   Hold WNS SS/FF  ``clk`` at SS (skew), FF skew
 Placement      -27.2 ps        --              ideal
 Clock tree     -0.1 ps         +11.1/+10.0 ps  290.2 to 343.7 ps (53.5), 43.2
 Global route   -14.7 ps        +16.1/+14.8 ps  303.5 to 375.4 ps (71.9), 50.6
+Final report   -11.7 ps        +8.4/-6.7 ps    274.0 to 337.5 ps (63.5), 46.5
 =============  ==============  ==============  ==============================
 
-The placement figure is an own timing of the placed database with
+Detailed route ended with 0 violations after 44 minutes at 35.6 GB. The
+placement figure is an own timing of the placed database with
 placement parasitics and ideal clocks. Global route took 38 minutes, 18 of
 them in the stock repair and 13 in the margin repair, which stopped short
 of its 15 ps setup margin (RSZ-0062).
+
+The whole run took 155 minutes, 26 of them in sign-off.
+
+Sign-off
+--------
+
+SIGNOFF FAIL, 24 checks passed. The ``rtl`` check now passes with the
+synthesis that keeps the register names (its pending rows were stale, so
+it reported them), and so does port register skew (28.1 ps against
+47.2 ps). ``parasitics``, ``equiv``, ``gatesim``, ``crossings``,
+``structure``, ``power`` and ``ir`` pass on the final netlist, which the
+second pass could not read. What failed:
+
+=======================  =============================================================
+Check                    Miss
+=======================  =============================================================
+slack, setup func SS     -11.7 ps on 5 of 26,079 endpoints, ``noise_sum_s2`` of scorer
+                         lane 1
+slack, hold FF           -2.8 ps on one shift path, ``scan_in[3]`` into an SI pin, in
+                         every mode
+clocks, slew TT          75.9 ps at 2 register clock pins of one grower leaf, against
+                         60 ps
+electrical, slew         33 pins over 0.32 ns at SS, worst 0.3923 ns at the SE pins of
+                         one ``scan_en`` leaf whose 32 loads straddle a macro column
+=======================  =============================================================
+
+The reset path of the test modes, -71.9 ps in the clean run of 5411b31,
+now passes: global route repaired it with the false path lifted.
+
+Other figures of the run, from sign-off's report: cells 103,513 placed,
+cell area 13,712 um2, utilization 52.2%, wire 725,401 um, static IR drop
+1.58% (11.1 mV), power on the workload 150.8 mW (113.6 mW of it in the
+macros), router and DRC violations 0, LVS 7 of 7, mutants 29 of 30. The
+project's own checks all passed:
+
+=================  ==============================================================
+Check              Result
+=================  ==============================================================
+clock_report       ``clk`` insertion 337.5 ps at SS and 235.8 ps at FF, skew
+                   63.5 ps and 46.5 ps; SRAM lead at most 36.5 ps at SS and
+                   23.1 ps at FF, lag at most 3.5 ps at SS
+scan_sim           20 of 20 chains shift 512 bits with none wrong
+xsim               XSIM PASS
+vt_share           19.0% SLVT of 103,513 cells, limit 28%
+floorplan_final    60 of 60
+label_loop         +245.6 ps at SS (run afterwards, runs/label_loop.rst)
+=================  ==============================================================
+
+The clock targets of runs/clock_tree.rst are met on the routed, extracted
+database: insertion 337.5 ps against 350 ps at SS, skew within 80 ps at
+both corners and the SRAMs within 40 ps of their registers. At the tree
+stage the SLVT trunk gave 343.7 ps, global route estimated 375.4 ps, and
+the extracted routes came out shorter.
+
+The remaining misses are all small and local, and the post-route ECO
+stage takes them (below).
+
+Balancing again at global route
+-------------------------------
+
+An attempt to pad the taps and SRAM branch buffers again on the global
+routes, ahead of the margin repair, was tried on the placement of the
+second pass. Three rounds took the worst tap from 51.0 ps to 8.1 ps off
+its target of 351.9 ps, but every following ``repair_design`` stopped with
+EST-0104 (inconsistent parasitics state): the tree edits made after the
+routed estimate leave nets pending that no Tcl command clears, and
+``remove_buffers`` as the alternative edit crashed. Since the closure run
+met skew without it, the attempt is kept on a branch and out of the flow.
