@@ -120,4 +120,4 @@ its target of 351.9 ps, but every following ``repair_design`` stopped with
 EST-0104 (inconsistent parasitics state): the tree edits made after the
 routed estimate leave nets pending that no Tcl command clears, and
 ``remove_buffers`` as the alternative edit crashed. Since the closure run
-met skew without it, the attempt is kept on a branch and out of the flow.
+met skew without it, the attempt is left out of the flow.
