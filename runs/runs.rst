@@ -36,6 +36,10 @@ Clean checkout, final       final      -14.6 ps    -0.19 ns    -71.9 ps    0    
 Names kept, stock tree      grt        -68.9 ps    -1.3 ns     +1.6 ps     0            --     stopped at route
 Names kept, tree by lane    grt        -82.6 ps    -1.4 ns     +9.2 ps     0            --     SS 317-414 ps
 Tree by lane, margins       final      +17.0 ps    0           -35.7 ps    0            0      805 clock nets unextracted
+Closure run, placed         placed     -27.2 ps    -0.6 ns     --          --           --     13,712 um2 routed, 51.4%
+Closure run, tree           cts        -0.1 ps     0           +10.0 ps    --           --     SS 290-344 ps, skew 54 ps
+Closure run, global         grt        -14.7 ps    0           +14.8 ps    0            --     SS 304-375 ps, skew 72 ps
+Closure run, final          final      -11.7 ps    -0.03 ns    -2.8 ps     0            0      52.2%, SS 274-338 ps
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -61,3 +65,8 @@ The ``Clean checkout`` rows are the sign-off run from a clean checkout of
 commit 5411b31 (runs/clean_signoff.rst); its final row is sign-off's, with
 hold the worst of all modes. The ``Names kept`` rows are runs/register_names.rst,
 and ``Tree by lane, margins`` is runs/second_pass.rst.
+
+The ``Closure run`` rows are the clean clone of commit 506d091
+(runs/closure.rst): its placed row is an own timing with placement
+parasitics and ideal clocks, and its final row is sign-off's, setup at SS
+and hold at FF in ``func``.
