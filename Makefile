@@ -95,7 +95,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 
 # TIMING ECO TRIAL
 # Setup, hold and slew repair on the routed database (runs/eco.rst). Its incremental detailed
-# route does not converge yet, so 5_4_eco.odb stays out of the final database.
+# route has not yet run to the end, so 5_4_eco.odb stays out of the final database.
 eco_trial: $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -33,8 +33,13 @@ The stage
   so only new and resized cells move. Every net with a new, resized or
   moved cell, or with a changed pin list, loses its wires. Incremental
   global routing and the detailed router then route only those nets.
-* The router held the whole routed design and took 41 GB on four threads,
-  so the stage pins it to four threads.
+* Before the detailed route, every net that keeps its wires has its guides
+  set aside, and they are put back afterwards (see below).
+* The router runs on four threads. It holds the whole routed design
+  whatever the size of the change, so it needs the machine to itself.
+
+The routing steps are in flow/eco_route.tcl, which the ECO stage and the
+buffer trial below share.
 
 Trial on the first-pass database
 --------------------------------
@@ -54,8 +59,115 @@ On the clean run's routed database the stage split 13 leaves, sized up one
 driver, brought setup to +5.1 ps and hold to +10.0 ps before routing (24
 cells resized, 285 hold buffers; 874 cells and 1,593 nets changed, 743
 wires removed). The detailed router then reported 1,066,083 violations at
-40% of its first iteration, after 11 minutes at 40 GB, and the run was
-stopped. The incremental route evidently treated far more than the 1,593
-changed nets as open; why is not known. The stage is kept as ``make
-eco_trial``, outside the final database, and the routed margins at global
-route (runs/second_pass.rst) took its place in the flow.
+30% of its first iteration and 1,610,126 at 50%, 14 minutes in and at
+40 GB, and the run was stopped. The cause is given in the next section.
+The stage is kept as ``make eco_trial``, outside the final database, and
+the routed margins at global route (runs/second_pass.rst) took its place
+in the flow.
+
+Why the incremental route failed
+--------------------------------
+
+The router's log shows that it treated every net as open, not only the
+changed ones:
+
+::
+
+   [INFO DRT-0157] Number of guides:     929710
+   [INFO DRT-0184] Done with 432893 vertical wires in 13 frboxes and 299594 horizontal wires in 9 frboxes.
+       Completing 20% with 913160 violations.
+       elapsed time = 00:06:10, memory = 39841.42 (MB).
+
+These are the guide and track counts of a full route (913,788 guides and
+425,728 plus 294,889 track wires in the clean run's own detailed route).
+The routed database still holds the global router's guides for every net,
+and the incremental global route replaces only those of the nets that it
+reroutes. The detailed router reads every guide, assigns tracks along it
+and adds the track wires to the net. In its first three iterations it
+leaves a net that was loaded with wires as it is, so each of the roughly
+107,000 kept nets carried its real route and, beside it, an unconnected
+copy from track assignment. The shorts between those copies and the real
+wires of other nets give a violation count that grows with the share of
+the die done, whatever the size of the change. This account of the
+router comes from its source code. The runs below confirm the guide, track
+and violation counts, not the copies wire by wire.
+
+Fillers were not the cause. ``remove_fillers`` took out all 207,035 of
+them before any edit, and the router saw 118,917 components, which is the
+routed database's 118,067 plus the 850 new cells. The detailed placement
+ran after the fillers were gone.
+
+The fix is in flow/eco_route.tcl. After the incremental global route,
+every net that still has wires has its guides set aside, so that only the
+changed nets reach track assignment. The kept nets get their guides back
+after the detailed route, because antenna repair and later rounds read
+them.
+
+Ten buffers on the routed database
+----------------------------------
+
+``make eco_buffers`` (flow/eco_buffers.tcl) opens the clean run's
+5_route.odb by the same steps, puts a ``BUFx2_ASAP7_75t_R`` ahead of ten
+named register inputs (six scan and four data inputs in four units) and
+routes them with flow/eco_route.tcl. That gives 10 new cells and 20
+changed nets, of which the incremental global route rerouted 16. The
+detailed placement moved the new cells by at most 1.1 um. Every run used
+four threads, started with at least 42 GB free and no other detailed
+route on the machine. Each was stopped by its own memory watch, the first
+two at a limit of 30 GB and the last when the machine's free memory fell
+below 2.5 GB. The run with every guide kept made the same ten edits from
+a scratch script before the fix.
+
+::
+
+   [INFO FLW-0960] eco_buffers: 10 cells added, resized or moved, 20 nets changed, 10 wires removed
+   [INFO FLW-0967] eco_buffers: guides set aside on 105873 routed nets
+   [INFO DRT-0157] Number of guides:     102
+   [INFO DRT-0184] Done with 42 vertical wires in 13 frboxes and 27 horizontal wires in 9 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:16, memory = 20375.75 (MB).
+       Completing 20% with 14 violations.
+       elapsed time = 00:05:06, memory = 34783.20 (MB).
+
+The first row of the table is the repair stage's run described above. The
+others are the ten buffers, first with every guide kept and then with the
+fix (two runs). Times are from the start of the first iteration.
+
+=========================  ===========  ===========  ============  ===================  ==========
+Run                        Guides read  Track wires  Pin access    First iteration      Peak
+=========================  ===========  ===========  ============  ===================  ==========
+Repair, guides kept        929,710      732,487      7.0 min       913,160 at 20%,      40.2 GB
+                                                                   1,610,126 at 50%
+Ten buffers, guides kept   913,834      720,648      6.6 min       0 at 10% (2.2 min)   30.2 GB,
+                                                                                        stopped
+Ten buffers, fix, run 1    102          69           6.1 min       0 at 10% (2.1 min)   30.2 GB,
+                                                                                        stopped
+Ten buffers, fix, run 2    102          69           7.3 min       0 at 10% (2.3 min),  36.2 GB,
+                                                                   14 at 20% (5.1 min)  stopped
+=========================  ===========  ===========  ============  ===================  ==========
+
+With the guides set aside, track assignment handled 69 wires in place of
+over 720,000, and the violation count at 20% of the first iteration was 14,
+against 913,160 for the repair with its guides kept. The two runs with the fix agreed in every line up to
+the point where the first was stopped: the changed nets, the 102 guides,
+pin access (647 unique instances, 363,456 pins) and the track wires, and about
+20.4 GB at 10%.
+
+The fix does not make the route small in memory. In its first iteration
+the router visits every part of the die and builds each region with all
+the wires that lie in it, so memory rose by 5 to 7 GB a minute to 36 GB
+by 20%, as high as the clean run's full detailed route on eight threads
+(36.5 GB). The stage therefore needs the machine to itself.
+
+Not done
+--------
+
+* No run reached the end of the detailed route, so the final violation
+  count, the time per iteration, the wires of the untouched nets
+  (FLW-0968) and a repeat of the whole route at four threads are not
+  measured. By the pace to 20%, the first iteration alone takes about
+  25 minutes, and the router needs about 40 GB free.
+* The repair stage (``make eco_trial``) has not been run again with the
+  fix.
+* Routing the changed nets in a session that holds the other nets as
+  special wires, which would keep the router small, was not tried.

@@ -96,7 +96,11 @@ Open (each miss of the signed run is a row of `signoff/pending`):
   parasitics in the sign-off extraction and a buffer name clashes with a
   net, which stopped the netlist checks (`runs/second_pass.rst`);
 - the post-route ECO stage (`make eco_trial`, `runs/eco.rst`) repairs
-  timing but its incremental detailed route does not converge;
+  timing, but its detailed route had treated every net as open because
+  the routed database kept every net's guides. With those set aside, ten
+  buffers showed 14 violations at 20% of the first iteration, but no
+  incremental route has yet run to the end, and the router needs about
+  40 GB whatever the size of the change;
 - the `rtl` check fails on registers that synthesis renamed. The synthesis
   that keeps the names passes the check at the floorplan, but costs about
   70 to 80 ps of setup at global route (`runs/register_names.rst`);
@@ -126,6 +130,7 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make final` | The clock tree, global and detailed route, fill, the final database and the GDS (`make cts`, `make grt` and `make route` stop earlier) |
 | `make eco_trial` | The post-route ECO stage on the routed database, outside the final database (`runs/eco.rst`) |
+| `make eco_buffers` | Ten buffers on the routed database, routed by the ECO stage's steps (`runs/eco.rst`) |
 | `make final_image` | The layout picture of the final database |
 | `make views` | The hand-off views of the final database in `build/views` (`doc/integration.rst`) |
 | `make clock_report`, `make vt_share`, `make floorplan_final` | The project's own checks of the final database |
