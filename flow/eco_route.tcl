@@ -106,7 +106,7 @@ proc knot_eco_route {name} {
 
   # Detailed route
   # The router holds the whole design and visits every part of the die in its first iteration
-  # whatever the change. Ten buffers took it past 30 GB on four threads.
+  # whatever the change. Ten buffers took it to 36 GB on four threads by a fifth of that iteration.
   set_thread_count 4
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
