@@ -96,8 +96,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 # changed nets only (runs/eco.rst). Its result takes the place of the filled database.
 eco: $(RESULTS)/5_4_eco.odb
 
+# ECO_FULL_ROUTE=0 routes only the changed nets, which has not converged on the full repair.
+ECO_FULL_ROUTE ?= 1
+
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
 
 # Ten buffers on the routed database, routed by the same steps as the ECO stage.
 eco_buffers: $(RESULTS)/5_route.odb

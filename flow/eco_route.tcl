@@ -85,6 +85,20 @@ proc knot_eco_route {name} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
 
+  # Full reroute
+  # With ECO_FULL_ROUTE set, every net loses its wires and is routed again along its guides, as a
+  # detailed route from global route would. On the closure run's repair the route of the changed
+  # nets alone reached a million violations at a fifth of its first iteration.
+  if {[env_var_equals ECO_FULL_ROUTE 1]} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 969 "$name: wires of all $cleared routed nets removed for a full reroute"
+  }
+
   # Guides of kept nets
   # The database still holds the stage's guides for every net. The router assigns tracks along
   # each guide and adds those wires to its net, and in its first three iterations it leaves nets
@@ -107,7 +121,7 @@ proc knot_eco_route {name} {
   # Detailed route
   # The router holds the whole design and visits every part of the die in its first iteration
   # whatever the change. Ten buffers took it to 36 GB on four threads by a fifth of that iteration.
-  set_thread_count 4
+  set_thread_count [expr {[env_var_equals ECO_FULL_ROUTE 1] ? $::env(NUM_CORES) : 4}]
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
