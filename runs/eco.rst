@@ -159,6 +159,41 @@ the wires that lie in it, so memory rose by 5 to 7 GB a minute to 36 GB
 by 20%, as high as the clean run's full detailed route on eight threads
 (36.5 GB). The stage therefore needs the machine to itself.
 
+Repair of the closure run
+-------------------------
+
+The stage then ran on the routed database of the closure run
+(runs/closure.rst), whose sign-off missed setup by 11.7 ps, hold by
+2.8 ps, clock pin slew at 2 pins and data slew at 33. Before routing it
+split 2 clock leaves, inserted 12 buffers on 17 nets over the slew limit
+(with ``scan_en`` released), sized up 5 drivers, brought setup from
+-5.9 ps to +5.8 ps with 4 resized cells and one pin swap, and hold from
+-11.1 ps to +10.0 ps with 51 buffers: 74 cells and 158 nets changed, 93
+wires removed.
+
+::
+
+   [INFO FLW-0967] eco: guides set aside on 105902 routed nets
+   [INFO DRT-0157] Number of guides:     2707
+   [INFO DRT-0184] Done with 1232 vertical wires in 13 frboxes and 894 horizontal wires in 9 frboxes.
+       Completing 10% with 0 violations.
+       Completing 20% with 953483 violations.
+       Completing 40% with 1093734 violations.
+       elapsed time = 00:11:39, memory = 41207.73 (MB).
+
+Only the changed nets reached track assignment, so the cause found above
+was gone, yet the violations came back between 10% and 20% of the first
+iteration. The router's warnings repeat one marker on M3 at
+(274.14, 184.01) um beside ``u_grower/_0504_``, near the split grower
+leaf. Which wires the markers count was not found. With 5 GB left on the
+machine the run was stopped.
+
+The stage now routes every net again along its guides by default
+(``ECO_FULL_ROUTE``), the course the tool notes report as clean for a hold
+repair: all wires are removed and the router starts from the global
+route's guides, with the changed nets' guides from the incremental global
+route. Its figures follow below.
+
 Not done
 --------
 
