@@ -14,23 +14,20 @@ stream and a serial register ring on its own clock.
 
 ## Targets and results
 
-The RTL is frozen at commit e692635: nothing under `rtl/` has changed since,
-and later work goes into the flow, the constraints and the checks. The
-outline measured at the freeze is recorded in `doc/plan.rst` (Floorplan).
-The figures below come from one `make signoff` run from a clean checkout of
-commit 5411b31 (`runs/clean_signoff.rst`), which rebuilt the design from
-the RTL to GDS and ran the sign-off command in `func`, `shift` and
-`capture` and the project's own checks. Its figures are in
-`runs/signoff.csv`. The design is not signed off: the misses stand in
-`signoff/pending`. The layout picture is of the first pass (commit 4feb91f).
+The RTL is frozen at commit e692635. Since then `rtl/` has changed only by
+one assertion in the grower (commit 0734563), and later work went into the
+flow, the constraints and the checks. The outline is the one fixed at the
+freeze (`doc/plan.rst`, Floorplan).
 
-The flow at the head of the repository has three later changes that no
-signed database has yet: the clock tree by lane (`runs/clock_tree.rst`),
-routed margins at global route, and a synthesis that keeps the RTL's
-register names (`runs/register_names.rst`). A second pass with the first
-two met setup after routing, but its tree nets lost their parasitics in the
-sign-off extraction and one tree buffer's name clashes with a net
-(`runs/second_pass.rst`).
+The figures below come from one `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` run from a clean clone of commit 506d091 (the
+closure run, `runs/closure.rst`), which rebuilt the design from the RTL to
+GDS in 155 minutes and ran the sign-off command in `func`, `shift` and
+`capture` and the project's own checks. Its figures are in
+`runs/signoff.csv`, and the layout picture is of its final database. The
+verdict is SIGNOFF FAIL with four small misses, each a row of
+`signoff/pending`. The post-route ECO stage that takes them is in the flow
+(`make eco`, `runs/eco.rst`) and has not yet given a signed database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,27 +38,28 @@ sign-off extraction and one tree buffer's name clashes with a net
 | Mutants caught, all modules | 26 of 30 | 29 of 30 | `signoff` mutants |
 | Mutants caught, control logic | 14 of 20 | 20 of 20 | `signoff` mutants |
 | RTL line and branch coverage | 90% | lines 100%, branches 99.7% | `signoff` coverage |
-| Setup at SS, placed, 5% OCV, 30 ps uncertainty | 0 ps (placement: -47 ps) | +4.2 ps (TNS 0) | placement with scan chains, commit 2d9dffc |
-| Setup at SS, routed, `func` | 0 ps | -14.6 ps on 33 endpoints (missed) | `signoff` slack |
-| Label loop at SS, routed | one cycle at 943 ps, no added latency | +275.0 ps on the second pass database, its tree nets renamed so that the SPEF reads (`runs/label_loop.rst`) | `make label_loop` |
-| Hold, routed | 0 ps | `func` -3.7 ps at SS, -4.1 ps at FF; `shift` and `capture` -71.9 ps on one reset path (missed) | `signoff` slack |
-| Clock insertion delay at SS, FF | at most 350 ps | 466.7 ps (missed), 296.6 ps | `make clock_report` |
-| Clock skew at SS, FF | at most 80 ps | 167.3 ps, 113.1 ps (missed) | `make clock_report` |
-| SRAM clock offset | at most 40 ps | 85.0 ps ahead, 105.2 ps after (missed) | `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 121.8 ps at 55 pins (missed) | `signoff` clocks |
-| Port register skew at SS | at most 47.2 ps | 55.8 ps (missed) | `signoff` clocks |
-| Data slew | 0.32 ns | 0.3227 ns at one pin (missed) | `signoff` electrical |
-| Utilization at the floorplan | 52% | 51.6% (52.6% routed) | floorplan check, `signoff` placement |
+| Setup at SS, routed, `func` | 0 ps | -11.7 ps on 5 of 26,079 endpoints (missed) | `signoff` slack |
+| Setup in `shift`, `capture` at SS | 0 ps | +515.0 ps | `signoff` slack |
+| Hold, routed, every mode | 0 ps | +8.4 ps at SS, -2.8 ps at FF on one shift path (missed) | `signoff` slack |
+| Label loop at SS, routed | one cycle at 943 ps, no added latency | +245.6 ps | `make label_loop` |
+| Clock insertion delay at SS, FF | at most 350 ps | 337.5 ps, 235.8 ps | `make clock_report` |
+| Clock skew at SS, FF | at most 80 ps | 63.5 ps, 46.5 ps | `make clock_report` |
+| SRAM clock offset | at most 40 ps ahead | 36.5 ps ahead at most, 3.5 ps after at most | `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 75.9 ps at 2 pins of one grower leaf (missed) | `signoff` clocks |
+| Port register skew at SS | within 47.2 ps of the mean | 28.1 ps | `signoff` clocks |
+| Data slew | 0.32 ns | 0.3923 ns at 33 pins, mostly scan-enable pins of one `scan_en` leaf (missed) | `signoff` electrical |
+| Final netlist against the RTL | pass | pass | `signoff` rtl |
+| Die area | at most 83,310 um2 | 83,308 um2 (363.85 x 228.96 um) | `signoff` goals |
+| Utilization at the floorplan | 52% | 51.4% (52.2% routed) | floorplan check, `signoff` placement |
 | Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | floorplan check |
-| Synthesized cells | about 50,000 (limit 150,000) | 101,129 (LABEL_ENTRIES 32); 119,425 flat at the first synthesis | synthesis (`runs/cell_count.rst`) |
+| Synthesized cells | about 50,000 (limit 150,000) | 100,047 (LABEL_ENTRIES 32); 103,513 placed | `signoff` size (`runs/cell_count.rst`) |
 | Label table entries | 32 to 64 | 32 | |
-| Scan chains | 20 of at most 800 flops | 20 chains, 597 to 598 flops on `clk`, 391 on `ring_clk`; all 20 shift on the final netlist | `make scan_sim`, floorplan check |
-| SLVT share | at most 28% of cells | 16.9% of 105,159 | `make vt_share` |
-| Static IR drop | 2.5% per rail | 1.23% (8.6 mV) | `signoff` ir |
-| Power on the workload | none set | 148.5 mW, 113.6 mW of it in the macros (estimate) | `signoff` power |
+| Scan chains | 20 of at most 800 flops | 20 chains, 596 to 598 flops on `clk`, 391 on `ring_clk`; all 20 shift on the final netlist | `make scan_sim`, floorplan check |
+| SLVT share | at most 28% of cells | 19.0% of 103,513 | `make vt_share` |
+| Static IR drop | 2.5% per rail | 1.58% (11.1 mV) | `signoff` ir |
+| Power on the workload | none set | 150.8 mW, 113.6 mW of it in the macros (estimate) | `signoff` power |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS 7 of 7 | `signoff` routing, drc, lvs |
-| Equivalence, crossings, structure | pass | pass | `signoff` equiv, crossings, structure |
-| Final netlist against the RTL | pass | 721 of 11,458 registers reported different behind unpartnered registers (open) | `signoff` rtl |
+| Equivalence, crossings, structure, parasitics | pass | pass | `signoff` equiv, crossings, structure, parasitics |
 
 ## What is closed and what is open
 
@@ -74,39 +72,32 @@ Closed:
   and on both netlists, mutants and coverage above their bars (both in CI),
   and no control output unknown after the resets in a four-state
   simulation;
-- placed setup at SS within the period with scan flops, clock gates, OCV
-  and uncertainty in;
 - constraints for `func`, `shift` and `capture`, with every clock-domain
-  crossing listed by scheme;
+  crossing listed by scheme, and `scan_en` timed to every scan-enable pin
+  in the test modes;
 - 20 scan chains stitched by location, each scan input buffered at its
-  port, flushed by the shift simulation on the final netlist;
+  port, `scan_en` built as a fanout tree, every chain flushed by the shift
+  simulation on the final netlist;
+- the clock tree by lane, which meets insertion, skew and SRAM offset on
+  the routed, extracted database, with every name that the flow makes
+  checked against instances and nets (`make names_test`);
+- the synthesis that keeps the RTL's register names, so that the final
+  netlist passes the `rtl` check;
 - `make signoff` from a clean checkout, with a verdict in every mode and
-  the project's own checks (`runs/clean_signoff.rst`);
-- on that database: routing, DRC, LVS, power grid, static IR drop,
-  equivalence, gate-level simulation, crossings, SLVT share and the
+  the project's own checks (`runs/closure.rst`);
+- on that database: routing, DRC, LVS, parasitics, power grid, static IR
+  drop, equivalence, gate-level simulation, crossings, the `rtl` check,
+  port register skew, the label loop, SLVT share, the clock report and the
   floorplan check.
 
 Open (each miss of the signed run is a row of `signoff/pending`):
-- setup misses by 14.6 ps and functional hold by 4.1 ps after routing, and
-  the reset path of the test modes misses hold by 71.9 ps. Global route now
-  repairs to 15 ps margins and repairs that reset path, which met setup in
-  the second pass, but no clean sign-off has them yet;
-- the stock clock tree misses insertion, skew, SRAM offset, clock pin slew
-  and port register skew. The tree by lane meets skew, slew and SRAM offset
-  at the tree stage (insertion 379 ps at SS), but its nets lost their
-  parasitics in the sign-off extraction and a buffer name clashes with a
-  net, which stopped the netlist checks (`runs/second_pass.rst`);
-- the post-route ECO stage (`make eco_trial`, `runs/eco.rst`) repairs
-  timing, but its detailed route had treated every net as open because
-  the routed database kept every net's guides. With those set aside, ten
-  buffers showed 14 violations at 20% of the first iteration, but no
-  incremental route has yet run to the end, and the router needs about
-  40 GB whatever the size of the change;
-- the `rtl` check fails on registers that synthesis renamed. The synthesis
-  that keeps the names passes the check at the floorplan, but costs about
-  70 to 80 ps of setup at global route (`runs/register_names.rst`);
-- one data pin over the slew limit;
-- the `scan_en` net is buffered as chains up to 57 buffers deep;
+- setup misses by 11.7 ps on 5 endpoints of scorer lane 1 and hold by
+  2.8 ps on one shift path at FF, clock pin slew by 15.9 ps at 2 pins, and
+  data slew at 33 pins, most behind one `scan_en` leaf whose loads straddle
+  a macro column. The ECO stage repaired all of them before routing
+  (setup +5.8 ps, hold +10.0 ps), but routing only the changed nets gave a
+  million router violations, and the full reroute that replaces it has no
+  signed result yet (`runs/eco.rst`);
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
@@ -115,9 +106,13 @@ Open (each miss of the signed run is a row of `signoff/pending`):
   and that it changes no port is argued flop by flop but not proved
   (`tests/cases/README.rst`);
 - the four-state simulation covers the RTL only (`runs/xsim.rst`);
+- a still vertical color edge scores as motion, because the chroma terms
+  are second differences across columns (`doc/plan.rst`, Limitations);
 - the ECO revision: its specification, model, cases and RTL patch pass the
-  bench with `diagonal_rule` clear and set (`make eco_bench`), and its
-  synthesis, layout change and sign-off are not done.
+  bench with `diagonal_rule` clear and set (`make eco_bench`); its review
+  found one serious gap in the cases and four minor points
+  (`doc/design_review.rst`), and its synthesis, layout change, sign-off
+  and views are not done.
 
 ## Tools
 
