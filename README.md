@@ -140,7 +140,8 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
 | `make scan_sim` | Shift simulation of every scan chain on the placed netlist (`SCAN_ODB=` for a later database) |
-| `make scan_timing` | Scan port budgets and shift paths against the `shift` constraints |
+| `make scan_timing` | Scan port budgets, shift paths and the `scan_en` tree's timing against the `shift` constraints |
+| `make names_test` | Checks that the flow scripts refuse a name that an instance or a net already has |
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
