@@ -66,15 +66,8 @@ proc unconstrained_count {} {
 chain_ends "shift as read"
 puts "INFO shift as read: [unconstrained_count] unconstrained endpoints"
 
-unset_case_analysis [get_ports scan_en]
-lassign [chain_ends "shift, scan_en released"] untimed worst_setup
-set unconstrained [unconstrained_count]
-puts "INFO shift, scan_en released: $unconstrained unconstrained endpoints"
-if {$untimed} { lappend failures "$untimed scan port paths untimed with every flop clocked" }
-if {$worst_setup < 0} { lappend failures "scan port setup slack [format %.1f $worst_setup] ps" }
-
 # SCAN ENABLE
-# The wire from scan_en to every scan-enable pin is timed on the test clock.
+# The wire from scan_en to every scan-enable pin is timed on the test clock, as the mode reads.
 set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 set enable_pins [concat $enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]]
 set worst_enable 1e9
@@ -90,6 +83,13 @@ puts [format "INFO scan_en: %d scan-enable pins, %d untimed, worst setup %s ps" 
 if {![llength $enable_pins]} { lappend failures "no scan-enable pins found" }
 if {$untimed_enables} { lappend failures "$untimed_enables scan-enable pins untimed from scan_en" }
 if {$worst_enable < 0} { lappend failures "scan_en setup slack [format %.1f $worst_enable] ps" }
+
+unset_case_analysis [get_ports scan_en]
+lassign [chain_ends "shift, scan_en released"] untimed worst_setup
+set unconstrained [unconstrained_count]
+puts "INFO shift, scan_en released: $unconstrained unconstrained endpoints"
+if {$untimed} { lappend failures "$untimed scan port paths untimed with every flop clocked" }
+if {$worst_setup < 0} { lappend failures "scan port setup slack [format %.1f $worst_setup] ps" }
 
 # SHIFT PATHS
 set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
