@@ -121,3 +121,26 @@ EST-0104 (inconsistent parasitics state): the tree edits made after the
 routed estimate leave nets pending that no Tcl command clears, and
 ``remove_buffers`` as the alternative edit crashed. Since the closure run
 met skew without it, the attempt is left out of the flow.
+
+Scan enable timing
+------------------
+
+``make scan_timing`` (flow/check_shift.tcl) read the closure run's final
+database under the ``shift`` constraints with placement parasitics:
+
+.. code-block:: text
+
+   INFO scan_en: 11741 scan-enable pins, 0 untimed, worst setup 4732.3 ps
+   INFO 11731 SI pins, worst setup 5214.6 ps, worst hold 39.7 ps
+   [INFO FLW-0951] shift constraints hold every scan port and shift path
+
+Given a copy of the ``shift`` constraints that holds ``scan_en`` at 1 by
+case analysis, as the earlier constraints did, the same check failed:
+
+.. code-block:: text
+
+   INFO scan_en: 11741 scan-enable pins, 11741 untimed, worst setup none ps
+   [ERROR FLW-0950] shift constraints: 11741 scan-enable pins untimed from scan_en
+
+Sign-off's own timing of ``scan_en`` in ``shift`` and ``capture`` is part
+of its slack check, which passed setup in both modes (+515.0 ps at SS).
