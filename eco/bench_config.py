@@ -16,7 +16,8 @@ ECO_RUNS = [
     "+test=diagonal_rule",
     "+test=stalls +seed=2 +case=diagonal_rule",
 ]
-ECO_MORE_RUNS = ["+test=edges", "+test=quiet", "+test=dense", "+test=stalls +seed=3 +case=diagonal"]
+ECO_MORE_RUNS = ["+test=edges", "+test=quiet", "+test=dense", "+test=stalls +seed=3 +case=diagonal",
+                 "+test=edges +case=diagonal_probe", "+test=stalls +seed=4 +case=diagonal_probe"]
 BASE_RUNS = ["+test=edges +case=diagonal", "+test=stalls +seed=2 +case=diagonal"]
 
 

@@ -1068,6 +1068,81 @@ def diagonal(rng):
     return strip, config, results
 
 
+# DIAGONAL RULE PROBES
+# One band for each label choice of the rule that a strong region 0 would hide. Label 0 of every
+# band is a lone weak pixel that must be dropped, so a motion pixel that no selection names joins
+# it and changes what is kept. Band 1 puts bright still pixels, whose n is 16 times that of the field, around the
+# still pixel above its lower strong pixel, because with flat noise a pixel orthogonal to a weak
+# and two strong pixels cannot stay still.
+PROBE_LEVEL = 8192
+PROBE_BRIGHT = 12288
+PROBE_NOISE = (12, 2048, 128)             # segment, offset and slope that give n 8192 at PROBE_BRIGHT
+PROBE_BANDS = (
+    # pixels as (row, column, |g| >> 2), bright pixels, the pixel whose outcome a fault flips
+    ([(0, 11, 120), (4, 99, 118), (4, 100, 84), (5, 100, 77)], [], (5, 100)),
+    ([(0, 11, 120), (4, 100, 148), (4, 102, 178), (5, 101, 115)], [(3, 101), (4, 104), (6, 99), (6, 103)],
+     (0, 11)),
+    ([(0, 11, 120), (4, 99, 124), (5, 100, 94), (10, 500, 140)], [], (5, 100)),
+)
+PROBE_CLASSES = (
+    {(0, 11): km.WEAK, (4, 99): km.STRONG, (4, 100): km.WEAK, (5, 100): km.WEAK},
+    {(0, 11): km.WEAK, (4, 100): km.WEAK, (4, 102): km.STRONG, (5, 101): km.STRONG},
+    {(0, 11): km.WEAK, (4, 99): km.STRONG, (5, 100): km.WEAK, (10, 500): km.STRONG},
+)
+PROBE_KEPT = ({(4, 99), (4, 100), (5, 100)}, {(4, 102), (5, 101)}, {(4, 99), (10, 500)})
+
+
+def diagonal_probe():
+    config = km.default_config()
+    config.update(frame_bands=len(PROBE_BANDS), reference_shot=0, weak_threshold=96, strong_threshold=136,
+                  weight=[0, 96, 192, 256], diagonal_rule=1)
+    segment, offset, slope = PROBE_NOISE
+    config["noise_offset"][segment] = offset
+    config["noise_slope"][segment] = slope
+    rows = km.strip_rows(config)
+    size = np.zeros((rows, km.WIDTH), dtype=np.int64)
+    level = np.full((rows, km.WIDTH), PROBE_LEVEL)
+    for band, (pixels, bright, _) in enumerate(PROBE_BANDS):
+        top = band * km.BAND_ROWS
+        for row, column, value in pixels:
+            size[top + row, column] = value
+        for row, column in bright:
+            level[top + row, column] = PROBE_BRIGHT
+    picture = Picture(np.full(size.shape, 6000), np.full(size.shape, 4000), level, 4 * size)
+    strip = picture.strip()
+    result = km.run_strip(strip, config)
+    describe("diagonal_probe", config, result, [])
+    bright_noise, field_noise = km.noise(np.array([PROBE_BRIGHT, PROBE_LEVEL]), config)
+    require(bright_noise == 16 * field_noise, "bright pixels do not have 16 times the field's n")
+
+    # classes and outcomes of every band
+    scaled = 16 * result["energy"]
+    margin = np.minimum(np.abs(scaled - config["weak_threshold"] * result["variance"]),
+                        np.abs(scaled - config["strong_threshold"] * result["variance"]))
+    for band, (wanted, kept_pixels, (_, _, flipped)) in enumerate(zip(PROBE_CLASSES, PROBE_KEPT, PROBE_BANDS)):
+        top = band * km.BAND_ROWS
+        classes = np.full((km.BAND_ROWS, km.WIDTH), km.STILL)
+        kept = np.zeros((km.BAND_ROWS, km.WIDTH), dtype=bool)
+        for pixel, kind in wanted.items():
+            classes[pixel] = kind
+        for pixel in kept_pixels:
+            kept[pixel] = True
+        band_rows = slice(top, top + km.BAND_ROWS)
+        require(np.array_equal(result["classes"][band_rows], classes), f"band {band} has the wrong classes")
+        require(np.array_equal(result["kept"][band_rows], kept), f"band {band} has the wrong kept pixels")
+        require(result["openings"][top, 11] == 0, f"band {band} does not open with its weak pixel")
+
+        # the fault's outcome shows at the output
+        wrong = result["kept"].copy()
+        wrong[top + flipped[0], flipped[1]] ^= True
+        colors, _ = km.repair(strip, km.weight_indices(wrong), config)
+        differ = np.count_nonzero(np.any(colors != result["colors"], axis=2))
+        print(f"  band {band}: 16E at least {int(margin[band_rows].min())} from a threshold, "
+              f"outputs that a flip of {flipped} changes {differ}")
+        require(differ > 0, f"band {band} does not show a flip of {flipped}")
+    return strip, config, result
+
+
 # MAIN
 def main():
     start = time.time()
@@ -1080,6 +1155,8 @@ def main():
     strip, config, results = diagonal(rng)
     for name, rule in (("diagonal", 0), ("diagonal_rule", 1)):
         km.write_case(target / name, strip, dict(config, diagonal_rule=rule), results[rule])
+    strip, config, result = diagonal_probe()
+    km.write_case(target / "diagonal_probe", strip, config, result)
     print(f"generated in {time.time() - start:.1f} s")
 
 
