@@ -331,6 +331,13 @@ configuration other than ``run`` must be changed only while ``idle`` is 1.
 Changed while the core runs, the affected pixels take any mix of old and new
 settings, and the timing of the streams is unchanged.
 
+``diagonal_rule`` of the ECO revision is an exception to that mix. The
+labels that the labeler stores for a row depend on the bit, and the next row
+reads them, so a change between two rows of a band can join a region of that
+band to an unrelated one. The kept pixels of the band are then those of
+neither setting. The bit must therefore change only while ``idle`` is 1, and
+a change while the core runs is outside this specification.
+
 Run and stop
 ------------
 
