@@ -244,9 +244,15 @@ Serious
          (0, 10) must be dropped and is kept;
        * (0, 10) weak, (4, 99) strong, (5, 100) weak, (10, 500) strong:
          (5, 100) must be dropped and is kept.
-     - Proposed: open each probe band with a weak-only region that must be
-       dropped, and add the three bands above as probes.
-     - Open
+     - The ``diagonal_probe`` case holds the three bands, with the lone
+       weak pixel at (0, 11) so that the reference shot samples green there.
+       With flat noise the second band cannot come out of the scorer,
+       because (4, 101) lies beside all three motion pixels, so four bright
+       still pixels raise V around it. A wrong label choice changes one
+       output pixel of its band.
+     - ``edges`` and ``stalls`` with seed 4 on ``diagonal_probe`` (ECO bench,
+       ``eco_more`` set). Each fault fails both runs at the pixel named
+       above, as the run record Diagonal rule on the RTL shows
 
 Minor
 ~~~~~
@@ -268,10 +274,10 @@ Minor
        (2, 100) weak, (3, 99) weak and (3, 100) strong, and the bit set from
        row 3, (0, 10) is kept and (2, 100) dropped. Either setting alone keeps
        (2, 100), (3, 99) and (3, 100) and drops (0, 10).
-     - Proposed: the interface note says that a change of ``diagonal_rule``
-       while running can also keep or drop unrelated regions of the band in
-       flight.
-     - Open
+     - The interface note (Register ring) excepts ``diagonal_rule`` from the
+       mix of settings: it must change only while ``idle`` is 1, and a
+       change while the core runs is outside the specification.
+     - No test, because the case lies outside the specification
    * - E3
      - The ECO flop makes chain 19 392 flops long, so the chain stops
        inverting. The plan puts the flop in chain 19, but no step stitches
