@@ -109,10 +109,13 @@ Open (each miss of the signed run is a row of `signoff/pending`):
 - a still vertical color edge scores as motion, because the chroma terms
   are second differences across columns (`doc/plan.rst`, Limitations);
 - the ECO revision: its specification, model, cases and RTL patch pass the
-  bench with `diagonal_rule` clear and set (`make eco_bench`); its review
-  found one serious gap in the cases and four minor points
-  (`doc/design_review.rst`), and its synthesis, layout change, sign-off
-  and views are not done.
+  bench with `diagonal_rule` clear and set (`make eco_bench`). Its review
+  (`doc/design_review.rst`) found three label-choice faults that the cases
+  missed, which the `diagonal_probe` case now catches, and a rule change
+  inside a band, which the interface now excludes. The chain 19 stitching,
+  the frozen-tree exception for the new flop and the patch's size in the
+  layout are open, as are its synthesis, layout change, sign-off and
+  views.
 
 ## Tools
 
