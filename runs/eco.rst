@@ -192,7 +192,34 @@ The stage now routes every net again along its guides by default
 (``ECO_FULL_ROUTE``), the course the tool notes report as clean for a hold
 repair: all wires are removed and the router starts from the global
 route's guides, with the changed nets' guides from the incremental global
-route. Its figures follow below.
+route. On the same database the repair made exactly the same edits again
+(74 cells, 158 nets), and the full reroute on eight threads ended with 0
+violations after 44 minutes at a peak of 38.9 GB. The stage took
+55 minutes in all.
+
+::
+
+   [INFO FLW-0969] eco: wires of all 105902 routed nets removed for a full reroute
+   [INFO FLW-0968] eco: 0 nets without wires, 105902 unchanged nets with new wires
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0950] eco slow: setup WNS -0.9 ps, TNS -0.0 ns, hold WNS 11.4 ps
+   [INFO FLW-0950] eco fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 7.3 ps
+   [INFO FLW-0966] eco: register clock pins over 55 ps at the slow corner: 0, worst 51.2 ps
+
+==================================  ==============  ==============
+Figure, flow's extraction           Before (final)  After the ECO
+==================================  ==============  ==============
+Setup WNS at SS                     -11.7 ps        -0.9 ps
+Hold WNS at SS, FF                  +8.4, -6.7 ps   +11.4, +7.3 ps
+``clk`` insertion at SS             337.5 ps        337.1 ps
+``clk`` skew at SS, FF              63.5, 46.5 ps   62.9, 46.3 ps
+Register clock pins over 55 ps, SS  2               0
+==================================  ==============  ==============
+
+The reroute moved the one endpoint that the repair had left at +5.8 ps
+(``chroma_b_correction_s1[0]`` of scorer lane 1) to -0.9 ps, so the 5 ps
+setup margin did not cover a full reroute. Sign-off of this database is in
+runs/closure.rst.
 
 Not done
 --------
@@ -202,7 +229,7 @@ Not done
   (FLW-0968) and a repeat of the whole route at four threads are not
   measured. By the pace to 20%, the first iteration alone takes about
   25 minutes, and the router needs about 40 GB free.
-* The repair stage (``make eco_trial``) has not been run again with the
-  fix.
+* The route of the changed nets alone has not converged on a real repair,
+  and why its violations came back is not known.
 * Routing the changed nets in a session that holds the other nets as
   special wires, which would keep the router small, was not tried.
