@@ -132,7 +132,7 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make xsim` | Four-state Icarus simulation of the RTL from flops at X (`runs/xsim.rst`) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make final` | The clock tree, global and detailed route, fill, the final database and the GDS (`make cts`, `make grt` and `make route` stop earlier) |
-| `make eco` | The post-route ECO stage on the routed database, whose result goes into the final database (`runs/eco.rst`) |
+| `make eco` | The post-route ECO stage on the routed database, outside the final database (`runs/eco.rst`) |
 | `make eco_rtl` | The ECO revision's RTL and testbenches in `build/eco`, from `eco/diagonal_link.patch` on the frozen files |
 | `make eco_bench` | The bench on the ECO revision with `diagonal_rule` clear and set, and the `diagonal` case on the base revision (`ECO_OUT=` for the logs) |
 | `make eco_buffers` | Ten buffers on the routed database, routed by the ECO stage's steps (`runs/eco.rst`) |
