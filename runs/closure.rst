@@ -144,3 +144,37 @@ case analysis, as the earlier constraints did, the same check failed:
 
 Sign-off's own timing of ``scan_en`` in ``shift`` and ``capture`` is part
 of its slack check, which passed setup in both modes (+515.0 ps at SS).
+
+Sign-off after the ECO stage
+----------------------------
+
+The ECO stage (runs/eco.rst) ran on a copy of this run's routed database
+with the flow of commit 9dfdf2f, followed by the final report, the GDS and
+``make signoff`` on the result. The sign-off command read the closure
+run's pending rows, so three of them were reported as having nothing left
+under them.
+
+=======================  ===============================  ==============================
+Check                    Closure run                      After the ECO stage
+=======================  ===============================  ==============================
+Setup, ``func`` SS       -11.7 ps on 5 endpoints          -0.9 ps on 1 endpoint
+Hold, FF                 -2.8 ps on 1 endpoint            pass
+Clock pin slew, TT       75.9 ps at 2 pins                pass
+Data slew                33 pins, worst 0.3923 ns         pass
+rtl, parasitics, equiv,  pass                             pass
+gatesim, crossings
+LVS                      7 of 7                           6 of 7: 12 M2 shapes of the
+                                                          database missing from the GDS
+DRC, sampled windows     0                                42,091 V1 enclosures by M2,
+                                                          2,961 M3 and 423 M2 corner
+                                                          spacings, 21 V1 and 1 M2
+                                                          spacing
+=======================  ===============================  ==============================
+
+The timing, slew and clock misses are closed on that database, but its GDS
+is not: the 12 missing M2 shapes are not in the DEF that the GDS is
+streamed from either, and the DRC faults cluster in the same region of the
+die (x 139 to 157 um, y 91 to 107 um in the sampled windows). Why the
+database written by the stage streams out incomplete was not found. The
+ECO database is therefore kept out of the final one, and this run's
+figures stay those of record.
