@@ -26,8 +26,10 @@ GDS in 155 minutes and ran the sign-off command in `func`, `shift` and
 `capture` and the project's own checks. Its figures are in
 `runs/signoff.csv`, and the layout picture is of its final database. The
 verdict is SIGNOFF FAIL with four small misses, each a row of
-`signoff/pending`. The post-route ECO stage that takes them is in the flow
-(`make eco`, `runs/eco.rst`) and has not yet given a signed database.
+`signoff/pending`. The post-route ECO stage (`make eco`, `runs/eco.rst`)
+closed all but 0.9 ps of setup on a copy of that database, but the GDS
+streamed from its result lost M2 shapes and failed DRC, so it stays out of
+the final database (`runs/closure.rst`, Sign-off after the ECO stage).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,9 +97,11 @@ Open (each miss of the signed run is a row of `signoff/pending`):
   2.8 ps on one shift path at FF, clock pin slew by 15.9 ps at 2 pins, and
   data slew at 33 pins, most behind one `scan_en` leaf whose loads straddle
   a macro column. The ECO stage repaired all of them before routing
-  (setup +5.8 ps, hold +10.0 ps), but routing only the changed nets gave a
-  million router violations, and the full reroute that replaces it has no
-  signed result yet (`runs/eco.rst`);
+  (setup +5.8 ps, hold +10.0 ps). Routing only the changed nets gave a
+  million router violations; a full reroute ended clean with setup at
+  -0.9 ps on one endpoint and hold, clock slew and data slew met in
+  sign-off, but the GDS of that database misses 12 M2 shapes and fails
+  DRC for a cause not yet found (`runs/eco.rst`, `runs/closure.rst`);
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
