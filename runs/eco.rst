@@ -61,7 +61,7 @@ cells resized, 285 hold buffers; 874 cells and 1,593 nets changed, 743
 wires removed). The detailed router then reported 1,066,083 violations at
 30% of its first iteration and 1,610,126 at 50%, 14 minutes in and at
 40 GB, and the run was stopped. The cause is given in the next section.
-The stage is kept as ``make eco_trial``, outside the final database, and
+The stage was then kept as ``make eco_trial``, outside the final database, and
 the routed margins at global route (runs/second_pass.rst) took its place
 in the flow.
 

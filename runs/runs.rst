@@ -40,6 +40,7 @@ Closure run, placed         placed     -27.2 ps    -0.6 ns     --          --   
 Closure run, tree           cts        -0.1 ps     0           +10.0 ps    --           --     SS 290-344 ps, skew 54 ps
 Closure run, global         grt        -14.7 ps    0           +14.8 ps    0            --     SS 304-375 ps, skew 72 ps
 Closure run, final          final      -11.7 ps    -0.03 ns    -2.8 ps     0            0      52.2%, SS 274-338 ps
+Closure run, ECO stage      final      -0.9 ps     0           +7.3 ps     0            42,091 GDS misses 12 M2 shapes
 ==========================  =========  ==========  ==========  ==========  ===========  =====  =====================
 
 Cells are the synthesized standard cells with scan flops, before
