@@ -88,6 +88,106 @@ if {$hold_end < min($hold_floor, $hold_start)} {
 }
 utl::info FLW 973 "vt: [dict size $swapped] cells moved to SLVT on routed wires"
 
+# DATA SLEW
+# A routed net can leave its farthest loads just over the sign-off slew limit of 320 ps when its
+# driver is already the largest of its kind (the ECO closure run: 320.5 ps at two loads of a 44-load
+# net behind an INVx13 SLVT driver, at the fast corner). Such a net's loads move to the threshold
+# voltage whose input pin has the least capacitance (RVT in this library: NAND2x1 B 0.924 fF against
+# 0.955 LVT and 0.985 SLVT at FF), which keeps outline, pins and wires. A load moves only where its
+# outputs keep slew_slack_floor of setup slack; registers, clock gates and clock buffers stay.
+set slew_limit 320.0       ;# ps, the sign-off data slew limit
+set slew_aim 317.0         ;# ps, nets with a load over this are treated
+set slew_slack_floor 50.0  ;# ps, setup slack that a moved load must keep, slow corner
+
+proc knot_max_load_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max] * 1.0)}] }
+  }
+  return $worst
+}
+
+proc knot_pin_cap {master_name pin_name} {
+  set cap -1.0
+  foreach lib_pin [get_lib_pins -quiet */$master_name/$pin_name] {
+    set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+  }
+  return $cap
+}
+
+proc knot_least_cap_master {inst pin_name} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} { return "" }
+  set best $name
+  set best_cap [knot_pin_cap $name $pin_name]
+  if {$best_cap < 0} { return "" }
+  foreach flavour {R L SL} {
+    set candidate $stem$flavour
+    set lib_cell [get_lib_cells -quiet */$candidate]
+    if {[llength $lib_cell] == 0 || [get_property [lindex $lib_cell 0] dont_use]} continue
+    set cap [knot_pin_cap $candidate $pin_name]
+    if {$cap >= 0 && $cap < $best_cap} {
+      set best $candidate
+      set best_cap $cap
+    }
+  }
+  return $best
+}
+
+proc knot_output_slack {inst} {
+  set worst 1e9
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+    if {$pin ne "NULL"} { set worst [expr {min($worst, [get_property $pin slack_max] * 1.0)}] }
+  }
+  return $worst
+}
+
+set slew_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set worst [knot_max_load_slew $net]
+  if {$worst > $slew_aim} { lappend slew_nets [list $net $worst] }
+}
+set slew_swapped {}
+foreach entry $slew_nets {
+  lassign $entry net before
+  set moved 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $swapped $name] || [dict exists $slew_swapped $name]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master_name] || ![knot_swappable $inst]} continue
+    set target [knot_least_cap_master $inst [[$term getMTerm] getName]]
+    if {$target eq "" || $target eq $master_name} continue
+    if {[knot_output_slack $inst] < $slew_slack_floor} continue
+    dict set slew_swapped $name $master_name
+    $inst swapMaster [$db findMaster $target]
+    incr moved
+  }
+  utl::info FLW 976 [format "vt: net %s, loads up to %.1f ps, %d loads moved to least input capacitance, now %.1f ps" \
+    [$net getName] $before $moved [knot_max_load_slew $net]]
+}
+set hold_slew [knot_worst_hold]
+if {[dict size $slew_swapped] > 0 && $hold_slew < min($hold_floor, $hold_start)} {
+  dict for {name master} $slew_swapped {
+    [$block findInst $name] swapMaster [$db findMaster $master]
+  }
+  utl::warn FLW 977 [format "vt: hold fell to %.1f ps, every slew swap undone" $hold_slew]
+  set slew_swapped {}
+}
+set slew_over 0
+foreach entry $slew_nets {
+  if {[knot_max_load_slew [lindex $entry 0]] > $slew_limit} { incr slew_over }
+}
+utl::info FLW 978 "vt: [llength $slew_nets] nets with loads over $slew_aim ps, [dict size $slew_swapped] loads moved, $slew_over nets still over $slew_limit ps"
+set swapped [dict merge $swapped $slew_swapped]
+
 knot_report $::env(VT_NAME)
 
 # WRITING
