@@ -173,14 +173,40 @@ and the two pins remain the one miss of this run, in ``signoff/pending``.
 The ECO revision's layout, which had been set to route its changed nets
 alone, now routes every net again by default, like the ECO stage.
 
+Slew by input capacitance
+-------------------------
+
+The SLVT stage (``flow/eco_vt.tcl``) now also treats data slew on the
+routed wires. A net with a load over 317 ps at either corner has its loads
+moved to the threshold voltage whose input pin has the least capacitance,
+which in this library is RVT (NAND2x1 pin B at FF: 0.924 fF RVT, 0.955 fF
+LVT, 0.985 fF SLVT; BUFx6f pin A: 1.119 fF RVT, 1.159 fF LVT). The twins
+share outline, pins and obstructions, so no wire changes. A load moves
+only where its outputs keep 50 ps of setup slack; registers, clock gates
+and clock buffers stay, and the swaps are undone if hold falls under its
+floor. Before it was written into the stage, a probe on this run's final
+database with the sign-off run's own FF and SS extraction moved the same
+ten loads (eight LVT repair buffers and two LVT NAND2x1) and read the two
+pins at 318.8 and 318.6 ps, from 320.5 and 320.3 ps. The setup slack at
+the moved loads' outputs was 201.9 ps or more.
+
+The stage on the ECO stage's database of this run (commit dc81b42):
+
+::
+
+   [INFO FLW-0971] vt pass 1: 2 paths under 5.0 ps, 3 cells to SLVT
+   [INFO FLW-0976] vt: net net4240, loads up to 320.5 ps, 10 loads moved to least input capacitance, now 318.8 ps
+   [INFO FLW-0978] vt: 1 nets with loads over 317.0 ps, 10 loads moved, 0 nets still over 320.0 ps
+   [INFO FLW-0975] vt: 13 swaps written to 5_5_vt.odb from a fresh copy of the input
+
+The margin is 1.2 ps. It holds only as long as the wires of this net stay
+as routed, since any reroute moves its far-end slew by more than that.
+
 Not done
 --------
 
-* The slew miss: the stage above with the neighbouring nets rerouted, or
-  a tighter slew aim in the ECO stage's repair before its reroute, which
-  costs a full run of that stage.
-* The ECO revision's detailed route, sign-off and views. The patch was
-  built and checked up to global route only (runs/eco_revision.rst).
+* The slew stage above with the neighbouring nets rerouted was not tried;
+  the slew pass of the SLVT stage took the miss instead (runs/release.rst).
 * A first run of the SLVT stage had a fault in its name lookup and moved
   nothing. A second version that also gave SLVT drivers to nets over
   300 ps moved one driver more on a scratch copy, but could not help the

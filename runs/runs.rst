@@ -44,6 +44,8 @@ Closure run, ECO stage      final      -0.9 ps     0           +7.3 ps     0    
 ECO closure, global         grt        -14.7 ps    0           +14.8 ps    0            --       SS 304-375 ps, skew 72 ps
 ECO closure, ECO reordered  final      -3.9 ps     0           +7.5 ps     0            42,334   GDS misses 12 M2 shapes
 ECO closure, final          final      +12.8 ps    0           +7.5 ps     0            0        52.2%, SS 275-338 ps
+Release, base               final      +12.8 ps    0           +7.5 ps     0            0        52.2%, SIGNOFF PASS
+Release, ECO revision       final      +13.3 ps    0           +9.3 ps     0            0        52.2%, SIGNOFF PASS
 ==========================  =========  ==========  ==========  ==========  ===========  =======  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -80,3 +82,8 @@ commit ac397ed to the routed database, then the ECO and SLVT stages. The
 ``ECO reordered`` row is the flow's report of the first ECO stage database
 (its setup before the SLVT stage) with the DRC of its GDS, and the final
 row is sign-off's, with its one miss of 2 data pins at 0.3205 ns at FF.
+
+The ``Release`` rows are runs/release.rst: the SLVT stage with its slew
+pass on the ECO closure run's ECO database, the ECO revision's layout on
+that database, and sign-off of both revisions (setup at SS and hold at FF
+in ``func``).

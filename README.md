@@ -12,60 +12,71 @@ stream and a serial register ring on its own clock.
 
 ![Routed layout, cells coloured by unit, macros grey](runs/final.png)
 
+## Release 1.0
+
+Release 1.0 is commit bdc81b5, the scripts and pending list that the
+release run used (`runs/release.rst`); later commits change only records
+and this README. Both revisions give SIGNOFF PASS with every project check
+passing:
+
+    SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base revision ships; the ECO revision (the diagonal rule, one new ring
+bit, clear at reset) is delivered beside it and awaits the image-quality
+team's approval. The release run did not start from an empty checkout: the
+base revision's routed database and ECO stage come from the ECO closure
+run (`runs/eco_closure.rst`, a clean clone of commit ac397ed to the routed
+database and the ECO stage of commit 7a86ea7, which later commits leave as
+they were), and the SLVT stage, the ECO revision's layout, both final
+reports and both sign-off runs followed in the same build with the scripts
+of commit dc81b42 (`runs/release.rst`).
+
 ## Targets and results
 
 The RTL is frozen at commit e692635. Since then `rtl/` has changed only by
 one assertion in the grower (commit 0734563), and later work went into the
 flow, the constraints and the checks. The outline is the one fixed at the
-freeze (`doc/plan.rst`, Floorplan).
+freeze (`doc/plan.rst`, Floorplan). Every figure below is from the release
+run's `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` (`runs/release.rst`,
+`runs/signoff.csv`) unless the row names another run. The layout picture
+is of the ECO closure run's final database, whose cells and wires the base
+revision's signed database keeps (the release run changed only the
+threshold voltage of 13 cells).
 
-The base revision's figures below come from the ECO closure run
-(`runs/eco_closure.rst`). It rebuilt the design from a clean clone of
-commit ac397ed to the routed database, which repeated the closure run's
-figures (`runs/closure.rst`) at every stage, then ran the post-route ECO
-stage, the SLVT stage and the final report with the scripts of commit
-7a86ea7, the sign-off command in `func`, `shift` and `capture` with
-`--record` (`runs/signoff.csv`), and the project's own checks. The layout
-picture is of that final database. The verdict is SIGNOFF FAIL on one
-item alone: two data pins of the output stage at 0.3205 and 0.3203 ns at
-FF against 0.32 ns, the row of `signoff/pending`. Every other check
-passed, setup and hold included. Later commits leave every step of the
-base revision's flow as that run had it.
-
-The ECO revision (the diagonal rule) has no routed database yet. Its
-patch is measured at global route on the rebuilt base (`runs/eco_revision.rst`).
-
-| Target | Limit | Base revision | Run |
-|---|---|---|---|
-| Band period at the output | at most 8,448 cycles | 8,193 | bench `workload` |
-| Repair latency | at most 525 cycles | 525 | bench `workload` |
-| Bench runs on the RTL | all pass | 16 of 16 items | `signoff` bench |
-| Bench runs on both netlists | all pass | 24 of 24 | `signoff` gatesim |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | `signoff` mutants |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | `signoff` mutants |
-| RTL line and branch coverage | 90% | lines 100%, branches 99.7% | `signoff` coverage |
-| Setup at SS, routed, `func` | 0 ps | +12.8 ps | `signoff` slack |
-| Setup in `shift`, `capture` at SS | 0 ps | +513.8 ps | `signoff` slack |
-| Hold, routed, every mode | 0 ps | +8.0 ps at SS, +7.5 ps at FF | `signoff` slack |
-| Label loop at SS, routed | one cycle at 943 ps, no added latency | +241.3 ps | `make label_loop` |
-| Clock insertion delay at SS, FF | at most 350 ps | `clk` 337.5 ps, 235.7 ps; `ring_clk` 258.9 ps, 157.0 ps | `make clock_report` |
-| Clock skew at SS, FF | at most 80 ps | `clk` 62.1 ps, 45.1 ps; `ring_clk` 22.7 ps, 23.4 ps | `make clock_report` |
-| SRAM clock offset | at most 40 ps ahead | 36.8 ps ahead at most, 3.5 ps after at most | `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 45.7 ps | `signoff` clocks |
-| Port register skew at SS | within 47.2 ps of the mean | 27.3 ps | `signoff` clocks |
-| Data slew | 0.32 ns | 0.3205 ns at 2 pins at FF (missed) | `signoff` electrical |
-| Final netlist against the RTL | pass | pass | `signoff` rtl |
-| Die area | at most 83,310 um2 | 83,308 um2 (363.85 x 228.96 um) | `signoff` goals |
-| Utilization at the floorplan | 52% | 51.4% (52.2% routed) | floorplan check, `signoff` placement |
-| Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | floorplan check |
-| Synthesized cells | about 50,000 (limit 150,000) | 100,047 (LABEL_ENTRIES 32); 103,585 placed | `signoff` size (`runs/cell_count.rst`) |
-| Label table entries | 32 to 64 | 32 | |
-| Scan chains | 20 of at most 800 flops | 20 chains, 596 to 598 flops on `clk`, 391 on `ring_clk`; all 20 shift on the final netlist | `make scan_sim`, floorplan check |
-| SLVT share | at most 28% of cells | 19.0% of 103,585 | `make vt_share` |
-| Static IR drop | 2.5% per rail | 1.58% (11.1 mV) | `signoff` ir |
-| Power on the workload | none set | 150.8 mW, 113.6 mW of it in the macros (estimate) | `signoff` power |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS 7 of 7 | `signoff` routing, drc, lvs |
-| Equivalence, crossings, structure, parasitics | pass | pass | `signoff` equiv, crossings, structure, parasitics |
+| Target | Limit | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| Band period at the output | at most 8,448 cycles | 8,193 | 8,193 | bench `workload` |
+| Repair latency | at most 525 cycles | 525 | 525 | bench `workload` |
+| Bench runs on the RTL | all pass | 16 of 16 items | pass | `signoff` bench |
+| Bench runs on both netlists | all pass | 24 of 24 | pass | `signoff` gatesim |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | pass | `signoff` mutants |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | pass | `signoff` mutants |
+| RTL line and branch coverage | 90% | lines 100%, branches 99.7% | pass | `signoff` coverage |
+| Setup at SS, routed, `func` | 0 ps | +12.8 ps | +13.3 ps | `signoff` slack |
+| Setup in `shift`, `capture` at SS | 0 ps | +513.8 ps | +514.6 ps | `signoff` slack |
+| Hold, routed, every mode | 0 ps | +8.0 ps at SS, +7.5 ps at FF | +11.9 ps at SS, +9.3 ps at FF | `signoff` slack |
+| Label loop at SS, routed | one cycle at 943 ps, no added latency | +241.3 ps | +246.0 ps | `make label_loop` |
+| Clock insertion delay at SS, FF | at most 350 ps | `clk` 337.5, 235.7 ps; `ring_clk` 258.9, 157.0 ps | `clk` 337.8, 235.5 ps; `ring_clk` 258.0, 156.2 ps | `make clock_report` |
+| Clock skew at SS, FF | at most 80 ps | `clk` 62.1, 45.1 ps; `ring_clk` 22.7, 23.4 ps | `clk` 62.5, 45.0 ps; `ring_clk` 21.9, 22.5 ps | `make clock_report` |
+| SRAM clock offset | at most 40 ps ahead | 36.8 ps ahead at most | 37.0 ps ahead at most | `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 45.7 ps | 43.2 ps | `signoff` clocks |
+| Port register skew at SS | within 47.2 ps of the mean | 27.3 ps | 27.5 ps | `signoff` clocks |
+| Data slew | 0.32 ns | pass (worst 318.8 ps by the flow's reading) | pass | `signoff` electrical |
+| Final netlist against the RTL | pass | pass | pass (patched RTL) | `signoff` rtl |
+| ECO cells added or moved | at most 200 | | 102 added, 0 moved (28 removed) | `signoff` goals, `make eco_count` |
+| Frozen base layout | ports, pins, outline, clock tree, M8 and M9 | | pass | `signoff` frozen |
+| Die area | at most 83,310 um2 | 83,308 um2 (363.85 x 228.96 um) | same | `signoff` goals |
+| Utilization at the floorplan | 52% | 51.4% (52.2% routed) | 52.2% routed | floorplan check, `signoff` placement |
+| Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | same | floorplan check |
+| Synthesized cells | about 50,000 (limit 150,000) | 100,047; 103,585 placed | 99,699; 103,659 placed | `signoff` size (`runs/cell_count.rst`) |
+| Label table entries | 32 to 64 | 32 | 32 | |
+| Scan chains | 20 of at most 800 flops | 20 chains, 596 to 598 flops on `clk`, 391 on `ring_clk`; all shift on the final netlist | chain 19 392 flops; all shift | `make scan_sim` |
+| SLVT share | at most 28% of cells | 19.0% | 19.0% | `make vt_share` |
+| Static IR drop | 2.5% per rail | 1.58% (11.1 mV) | 1.58% (11.1 mV) | `signoff` ir |
+| Power on the workload | none set | 150.8 mW, 113.6 mW of it in the macros (estimate) | 150.8 mW | `signoff` power |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | same | `signoff` routing, drc, lvs |
+| Equivalence, crossings, structure, parasitics | pass | pass | pass | `signoff` equiv, crossings, structure, parasitics |
 
 ## What is closed and what is open
 
@@ -92,31 +103,26 @@ Closed:
 - the post-route ECO stage (`make eco`), which repairs clock leaves,
   slew, setup and hold on the routed database and routes every net again,
   and the SLVT stage after it, which takes the last setup misses on the
-  routed wires. The GDS of an ECO database had lost 12 M2 shapes because
-  the stage wrote its database after an extraction, which reorders every
-  wire; it now writes ahead of it (`runs/eco.rst`, Cause of the GDS fault);
-- on the ECO closure run's database: setup and hold in every mode and
-  corner, clock pin slew, port register skew, routing, DRC, LVS,
-  parasitics, power grid, static IR drop, equivalence, gate-level
-  simulation, crossings, the `rtl` check, the label loop, SLVT share, the
-  clock report, the shift simulation on the final netlist and the
-  floorplan check;
-- the ECO revision's specification, model, cases, RTL patch and review,
-  its synthesis (`make eco_synth`), and its layout patch up to global
-  route on the rebuilt base: 95 cells added and 28 swept against a budget
-  of 200, chain 19 at 392 flops and shifting, the labeler and ring proved
-  against the ECO synthesis (`runs/eco_revision.rst`).
+  routed wires and moves the loads of a net near the slew limit to the
+  threshold voltage with the least input capacitance. The GDS of an ECO
+  database had lost 12 M2 shapes because the stage wrote its database
+  after an extraction, which reorders every wire; it now writes ahead of
+  it (`runs/eco.rst`, Cause of the GDS fault);
+- SIGNOFF PASS of the base revision with every own check, and so an empty
+  `signoff/pending`;
+- the ECO revision: specification, model, cases, RTL patch, review,
+  synthesis, layout on the signed base with a full reroute (102 cells
+  added, 0 moved, against 200), SIGNOFF PASS with every own check
+  (`runs/release.rst`);
+- the hand-off views of both revisions (`make views`, `make views_eco`;
+  `runs/views.rst`, `doc/integration.rst`).
 
-Open (each miss of the signed run is a row of `signoff/pending`):
-- data slew at two pins of one 44-load net of the output stage, 0.5 ps
-  over 0.32 ns at FF, behind an SLVT driver with no larger twin. A slew
-  stage that buffers the farther loads of such a net and routes only the
-  changed nets (`make eco_slew`) stalled at 20 spacing violations, so it
-  stays outside the final database (`runs/eco_closure.rst`);
-- the ECO revision's detailed route, final database, sign-off
-  (`signoff/knot_msr_eco.toml`, `make signoff_eco`) and hand-off views
-  (`make views_eco`), and so release 1.0. `make signoff` builds and signs
-  the ECO revision after the base, but no run has reached it;
+Open:
+- no single `make signoff` from an empty checkout has yet built both
+  revisions; the release run continued the ECO closure run's build
+  (`runs/release.rst`, Not done). Such a run takes about six hours here;
+- the base revision's data slew passes by 1.2 ps at its worst pin, which
+  a reroute of that net would not keep;
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
@@ -125,6 +131,9 @@ Open (each miss of the signed run is a row of `signoff/pending`):
   and that it changes no port is argued flop by flop but not proved
   (`tests/cases/README.rst`);
 - the four-state simulation covers the RTL only (`runs/xsim.rst`);
+- the slew stage that buffers far loads and routes only changed nets
+  (`make eco_slew`) stalled at 20 spacing violations and stays outside
+  the flow (`runs/eco_closure.rst`);
 - a still vertical color edge scores as motion, because the chroma terms
   are second differences across columns (`doc/plan.rst`, Limitations).
 
