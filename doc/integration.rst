@@ -93,9 +93,7 @@ Figures by revision
 -------------------
 
 Chip integration budgets against these figures. Each names the run that
-gave it. A row marked "to be measured" is taken from the named check on
-the revision's next whole sign-off run (``make signoff`` for the base and
-``make signoff_eco`` for the ECO revision).
+gave it. ``make signoff`` gives them for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -107,54 +105,61 @@ the revision's next whole sign-off run (``make signoff`` for the base and
      - ECO
    * - ``clk`` insertion at SS
      - 350 ps
-     - 337.5 ps (ECO closure run, ``make clock_report``)
-     - to be measured (``make clock_report``)
+     - 337.5 ps (``make clock_report``)
+     - 337.8 ps (``make clock_report``)
    * - ``clk`` insertion at FF
      - 350 ps
-     - 235.7 ps (ECO closure run, ``make clock_report``)
-     - to be measured (``make clock_report``)
+     - 235.7 ps (``make clock_report``)
+     - 235.5 ps (``make clock_report``)
    * - ``ring_clk`` insertion at SS
      - 350 ps
-     - 258.9 ps (ECO closure run, ``make clock_report``)
-     - to be measured (``make clock_report``)
+     - 258.9 ps (``make clock_report``)
+     - 258.0 ps (``make clock_report``)
    * - ``ring_clk`` insertion at FF
      - 350 ps
-     - 157.0 ps (ECO closure run, ``make clock_report``)
-     - to be measured (``make clock_report``)
+     - 157.0 ps (``make clock_report``)
+     - 156.2 ps (``make clock_report``)
    * - Port register skew at SS
      - 47.2 ps from the mean
-     - 27.3 ps (ECO closure run, ``signoff`` clocks)
-     - to be measured (``signoff`` clocks)
+     - 27.3 ps (``signoff`` clocks)
+     - 27.5 ps (``signoff`` clocks)
    * - Port register skew at FF
      - 47.2 ps from the mean
-     - to be measured (``signoff`` clocks)
-     - to be measured (``signoff`` clocks)
-   * - Worst setup slack from input ports, ``func`` at SS
+     - not reported (``signoff`` clocks gives SS)
+     - not reported (``signoff`` clocks gives SS)
+   * - Worst setup slack from input ports, ``clk`` at SS
      - 0 ps, with 380 ps input delay
-     - to be measured (``signoff`` slack)
-     - to be measured (``signoff`` slack)
-   * - Worst setup slack to output ports, ``func`` at SS
+     - +52.7 ps, ``repair_valid`` (port session)
+     - +51.5 ps, ``repair_valid`` (port session)
+   * - Worst setup slack to output ports, ``clk`` at SS
      - 0 ps, with 470 ps output delay
-     - to be measured (``signoff`` slack)
-     - to be measured (``signoff`` slack)
-   * - Worst hold slack at ports, ``func`` at FF
+     - +153.8 ps, ``scan_out[16]`` (port session)
+     - +154.5 ps, ``scan_out[16]`` (port session)
+   * - Worst hold slack from input ports at FF
      - 0 ps
-     - to be measured (``signoff`` slack)
-     - to be measured (``signoff`` slack)
+     - +12.2 ps, ``scan_in[1]`` (port session)
+     - +12.9 ps, ``scan_in[1]`` (port session)
+   * - Worst hold slack to output ports at FF
+     - 0 ps
+     - +45.9 ps, ``scan_out[12]`` (port session)
+     - +45.0 ps, ``scan_out[12]`` (port session)
    * - Static IR drop, worst rail
      - 2.5%
-     - 1.58%, 11.1 mV (ECO closure run, ``signoff`` ir)
-     - to be measured (``signoff`` ir)
+     - 1.58%, 11.1 mV (``signoff`` ir)
+     - 1.58%, 11.1 mV (``signoff`` ir)
    * - Share of the IR-drop limit used
      - 100%
-     - 63% (ECO closure run, ``signoff`` ir)
-     - to be measured (``signoff`` ir)
+     - 63% (``signoff`` ir)
+     - 63% (``signoff`` ir)
 
-The ECO closure run (``runs/eco_closure.rst``) rebuilt the base revision
-from a clean clone of commit ac397ed and took it through the post-route
-ECO and SLVT stages of commit 7a86ea7 to sign-off. The block's drop adds to the chip grid's, so the
-chip must keep its own drop within the rest of the budget at the block's
-M9 straps.
+Every figure comes from the release run (``runs/release.rst``), which
+signed off both revisions. The port rows come from one OpenROAD session a
+revision on its final database with the sign-off run's SS and FF
+extraction and the flow's constraints (``constraints/func.sdc``, in which
+``scan_en`` is free, so scan ports are timed as in ``shift`` at the
+functional clock); ``signoff`` slack passed every mode at every corner on
+both revisions. The block's drop adds to the chip grid's, so the chip must
+keep its own drop within the rest of the budget at the block's M9 straps.
 
 Abstract
 --------
@@ -183,9 +188,10 @@ The clocks are propagated, so the clock tree path arcs of ``clk`` and
 ``ring_clk`` carry the insertion of the built tree, and the chip's clock
 tree must allow for it. The models hold nominal delays, since
 ``write_timing_model`` sets the block's 5% derates aside, and the chip
-applies its own derates to their arcs. On the base revision's final
-database (SHA-1 ``4f3d89e``, ``runs/views.rst``), with the flow's single
-SPEF for both corners, the models gave these rising-edge figures:
+applies its own derates to their arcs. On an earlier base revision's
+final database (SHA-1 ``4f3d89e``, ``runs/views.rst``), with the flow's
+single SPEF for both corners, the models gave these rising-edge figures
+(the release run's models are in ``runs/views.rst``, Release views):
 
 =========================================  ==================  ==================
 Arc                                        Slow                Fast

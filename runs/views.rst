@@ -90,3 +90,39 @@ Run again from an empty ``build/views``, the whole target took 118 s, with
 Each model session warns twice that the other corner's SRAM library is not
 loaded, where the written constraints derate it. The model sets those
 derates aside, so the warning changes nothing.
+
+Release views
+-------------
+
+In the release run (``runs/release.rst``), ``make views NUM_CORES=4`` and
+``make views_eco NUM_CORES=4`` wrote all eleven views of each revision
+into ``build/views/base`` and ``build/views/eco`` in about two minutes
+each, from the final databases and the sign-off runs' SS and FF
+extraction (one set of RC rules, so the two SPEF files of a revision are
+the same). Each model ran in a session with its corner alone. Excerpts of
+the model sessions' ``report_clock_latency`` (rising edge, nominal, no
+derates; the SRAM's typical-only view makes its clock pin an estimate):
+
+================================  ===================  ===================
+Clock tree path, min to max       Base                 ECO revision
+================================  ===================  ===================
+``clk`` slow                      245.0 to 347.9 ps    245.0 to 348.3 ps
+``clk`` fast                      171.9 to 245.2 ps    172.0 to 245.3 ps
+``ring_clk`` slow                 159.3 to 212.5 ps    159.3 to 211.4 ps
+``ring_clk`` fast                 103.7 to 145.3 ps    103.7 to 144.2 ps
+================================  ===================  ===================
+
+The earliest ``clk`` sink is an SRAM clock pin
+(``u_band_memory/g_set[0].g_macro[2]``). The largest ``clk`` latency reads
+10.4 ps above ``make clock_report``'s insertion at slow (347.9 against
+337.5 ps); the cause of the difference was not read.
+
+Static drop from the sign-off runs (``signoff`` ir, PSM at the 242 feed
+points of each rail):
+
+::
+
+   knot_msr     VDD: Worstcase IR drop: 1.11e-02 V  Percentage drop: 1.58 %
+   knot_msr     VSS: Worstcase IR drop: 9.18e-03 V  Percentage drop: 1.31 %
+   knot_msr_eco VDD: Worstcase IR drop: 1.11e-02 V  Percentage drop: 1.58 %
+   knot_msr_eco VSS: Worstcase IR drop: 9.16e-03 V  Percentage drop: 1.31 %
