@@ -292,7 +292,9 @@ Minor
        ``settings[382]`` and writes chain 19 as 392 flops, not inverting.
        The shift test passed on every chain of the patched routed base at
        global route, and failed on chain 19 with the base's list
-       (runs/eco_revision.rst). Not yet run on a routed ECO database
+       (runs/eco_revision.rst). On the routed ECO database of the release run
+       the shift test passed chain 19 at 392 flops with 0 wrong bits
+       (runs/release.rst)
    * - E4
      - The sign-off ``clock_tree`` item of ``[frozen]`` counts an added flop
        as a change of the tree's sinks, so the flop that joins the ring's
@@ -301,7 +303,8 @@ Minor
      - Proposed: the ``[frozen]`` table of ``knot_msr_eco`` lists the flop
        under ``except`` with the requirement's reason.
      - ``signoff/knot_msr_eco.toml`` lists it under ``except`` with its
-       reason. Not yet judged, since no ECO sign-off run has been made
+       reason. The release run's ``frozen`` check passed with it
+       (runs/release.rst)
    * - E5
      - The plan's 30 gates and the generic count of 4,394 to 4,407 cells do
        not size the layout patch, because a resynthesis moves by more than

@@ -6,7 +6,8 @@ RTL, the flow scripts and the base database stay as they are. The ECO
 revision's RTL is synthesized on its own, and the fan-in cones of the
 registers whose next state it changes are copied into the base database.
 This record covers the patch up to the incremental global route. The
-detailed route of the patched database has not been run.
+detailed route, final report, sign-off and views of the ECO revision are
+in runs/release.rst.
 
 Steps
 -----
@@ -194,11 +195,8 @@ Its report at global route times every net on placement estimates, which
 read hold at FF 58 ps short on the unpatched base as well, so it says
 nothing of the routed timing.
 
-Not done
---------
+Not done here
+-------------
 
-* The detailed route, the final report and the GDS of the ECO revision
-  (``make eco_layout`` without ``ECO_DETAILED_ROUTE=0``, then
-  ``make eco_final``).
-* The ECO revision's sign-off (``make signoff_eco``, with the ``[frozen]``
-  table of review E4) and its hand-off views.
+The detailed route, final report, sign-off and views of the ECO revision
+were run later, in the release run (runs/release.rst).
