@@ -366,13 +366,14 @@ $(VIEWS)/knot_msr_%.sdc: constraints/%.sdc constraints/knot_msr.sdc
 	@! grep -q '^source constraints/' $@ || { echo "$@ still sources a project file"; rm -f $@; exit 1; }
 
 # Timing models read the flow's written constraints without set_driving_cell, and each corner
-# runs in a session of its own with its own SPEF.
+# runs in a session of its own with its own SPEF. The session checks the model's clock-to-output
+# arcs against its own arrivals (flow/model_check.tcl) and leaves no model where they differ.
 $(VIEWS_WORK)/timing.sdc: $(VIEWS_SDC)
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell ' $< > $@
 
 $(VIEWS)/knot_msr_%.lib: $(VIEWS_ODB) $(VIEWS)/knot_msr_%.spef $(VIEWS_WORK)/timing.sdc flow/timing_view.tcl \
-                         $(BUILD)/lib/fakeram_256x128_fast.lib
+                         flow/model_check.tcl $(BUILD)/lib/fakeram_256x128_fast.lib
 	mkdir -p $(VIEWS)
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=$(VIEWS_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl \

@@ -56,7 +56,7 @@ order and inversion of its chains.
 Views
 -----
 
-We write the hand-off views of each revision into a folder of its own:
+The hand-off views of each revision go into a folder of its own:
 ``make views`` writes the base revision's into ``build/views/base`` and
 ``make views_eco`` the ECO revision's into ``build/views/eco``. They come
 from the revision's final database ``6_final.odb`` and the GDS, netlist,
@@ -186,24 +186,39 @@ alone.
 
 The clocks are propagated, so the clock tree path arcs of ``clk`` and
 ``ring_clk`` carry the insertion of the built tree, and the chip's clock
-tree must allow for it. The models hold nominal delays, since
-``write_timing_model`` sets the block's 5% derates aside, and the chip
-applies its own derates to their arcs. On an earlier base revision's
-final database (SHA-1 ``4f3d89e``, ``runs/views.rst``), with the flow's
-single SPEF for both corners, the models gave these rising-edge figures
-(the release run's models are in ``runs/views.rst``, Release views):
+tree must allow for it. The models hold nominal delays: the session sets
+the block's 5% derates to 1 before it writes them, and the chip applies
+its own derates to their arcs. The model is written before the session
+reports anything. A ``report_clock_latency`` ahead of
+``write_timing_model`` made every clock-to-output arc longer than the
+session's own arrivals, by 22 to 45 ps at slow and 12 to 39 ps at fast on
+the release databases, which at the fast corner would hide hold misses at
+the chip level; the hand-off models of release 1.0 were first written that
+way (``runs/views.rst``, Model check). Each session now checks the
+model's ``clk`` to ``out_valid`` arcs, rising and falling, at the table's
+first load against its own arrival at the port with that load, within
+1 ps, and leaves no model where they differ (``flow/model_check.tcl``).
 
-=========================================  ==================  ==================
-Arc                                        Slow                Fast
-=========================================  ==================  ==================
-``clk`` clock tree path, min to max        264.3 to 447.9 ps   163.6 to 286.3 ps
-``ring_clk`` clock tree path, min to max   190.7 to 216.0 ps   121.9 to 142.4 ps
-``clk`` to ``out_valid``, 1.44 fF          528.4 ps            323.8 ps
-=========================================  ==================  ==================
+Rising-edge figures of the models of both revisions, written from the
+release run's final databases and sign-off extraction:
 
-The latest ``clk`` sink is the clock pin of an SRAM
-(``u_band_memory/g_set[0].g_macro[0]``), so the maximum clock tree path is
-that macro's.
+=========================================  ====================  ====================
+Arc                                        Base, slow / fast     ECO, slow / fast
+=========================================  ====================  ====================
+``clk`` clock tree path, min               257.9 / 181.0 ps      257.9 / 181.0 ps
+``clk`` clock tree path, max               331.4 / 233.5 ps      331.7 / 233.6 ps
+``ring_clk`` clock tree path, min          167.7 / 109.2 ps      167.7 / 109.2 ps
+``ring_clk`` clock tree path, max          202.4 / 138.3 ps      201.3 / 137.3 ps
+``clk`` to ``out_valid``, 1.44 fF          451.6 / 281.1 ps      452.6 / 281.5 ps
+=========================================  ====================  ====================
+
+The earliest ``clk`` sink is the clock pin of an SRAM
+(``u_band_memory/g_set[0].g_macro[2]``) and the latest a register of the
+analysis buffer (``u_analysis_buffer/center[0][102]``). These clock tree
+paths are nominal and start from an ideal edge at the port; ``make
+clock_report`` gives 337.5 ps at SS for the same latest sink, as the mean
+of its early and late arrivals with the constraints' BUFx2 driver on the
+clock port.
 
 The SRAM Liberty exists only at the typical corner, and both models read
 it. Every arc that passes through an SRAM, and every figure built on those

@@ -27,7 +27,7 @@ each failed their own rule and left no view behind::
 Driving cell and derates
 ------------------------
 
-We wrote the slow model once more from the unfiltered constraints, with
+The slow model was written once more from the unfiltered constraints, with
 ``set_driving_cell`` on every input. The BUFx2 driver then entered every
 arc from the clock port:
 
@@ -47,7 +47,9 @@ an SRAM clock pin (``u_band_memory/g_set[0].g_macro[0]``).
 
 The fast model, from its own session, gave 187.3 to 327.0 ps of ``clk``
 insertion and 346.7 ps from ``clk`` to ``out_valid``, against 298.6 to
-504.2 and 561.8 ps at slow.
+504.2 and 561.8 ps at slow. These models were written after a latency
+report, so their ``clk`` to ``out_valid`` figures are too long (Model
+check, below).
 
 Run time on the global-route database
 -------------------------------------
@@ -99,23 +101,89 @@ In the release run (``runs/release.rst``), ``make views NUM_CORES=4`` and
 into ``build/views/base`` and ``build/views/eco`` in about two minutes
 each, from the final databases and the sign-off runs' SS and FF
 extraction (one set of RC rules, so the two SPEF files of a revision are
-the same). Each model ran in a session with its corner alone. Excerpts of
-the model sessions' ``report_clock_latency`` (rising edge, nominal, no
-derates; the SRAM's typical-only view makes its clock pin an estimate):
+the same). Each model ran in a session with its corner alone. The models
+were then written again with the model check below; excerpts of those
+sessions' ``report_clock_latency`` (rising edge; the session sets the 5%
+derates to 1, so the figures are nominal; the SRAM's typical-only view
+makes its clock pin an estimate):
 
 ================================  ===================  ===================
 Clock tree path, min to max       Base                 ECO revision
 ================================  ===================  ===================
-``clk`` slow                      245.0 to 347.9 ps    245.0 to 348.3 ps
-``clk`` fast                      171.9 to 245.2 ps    172.0 to 245.3 ps
-``ring_clk`` slow                 159.3 to 212.5 ps    159.3 to 211.4 ps
-``ring_clk`` fast                 103.7 to 145.3 ps    103.7 to 144.2 ps
+``clk`` slow                      257.9 to 331.4 ps    257.9 to 331.7 ps
+``clk`` fast                      181.0 to 233.5 ps    181.0 to 233.6 ps
+``ring_clk`` slow                 167.7 to 202.4 ps    167.7 to 201.3 ps
+``ring_clk`` fast                 109.2 to 138.3 ps    109.2 to 137.3 ps
 ================================  ===================  ===================
 
 The earliest ``clk`` sink is an SRAM clock pin
-(``u_band_memory/g_set[0].g_macro[2]``). The largest ``clk`` latency reads
-10.4 ps above ``make clock_report``'s insertion at slow (347.9 against
-337.5 ps); the cause of the difference was not read.
+(``u_band_memory/g_set[0].g_macro[2]``), the latest
+``u_analysis_buffer/center[0][102]``. The first models' sessions reported
+245.0 to 347.9 ps for base ``clk`` at slow, 10.4 ps above ``make
+clock_report``'s 337.5 ps. A probe on the base database read the cause:
+those figures were the derated ones (257.87 x 0.95 = 244.98 and
+331.37 x 1.05 = 347.94). With the derates at 1 the same sink reads
+331.4 ps from an ideal edge at the clock port and 346.0 ps with the
+constraints' BUFx2 driver on it; ``make clock_report`` reads 363.3 ps late
+and takes the mean of the early and late arrivals, which gives 337.5 ps
+with one corner loaded as with two.
+
+Model check
+-----------
+
+The same probe found that the first release models were wrong. The model
+script reported the clocks' latency before it called
+``write_timing_model``, and that report changed the model: every
+clock-to-output arc came out longer than the session's own arrival. On
+the base database at slow, the model gave 479.2 ps (rise) and 475.1 ps
+(fall) from ``clk`` to ``out_valid`` at 1.44 fF, where the session's
+nominal path to the port, with that load, arrived at 451.6 and 452.4 ps.
+The derates had no part in it: written before any report, with the
+derates as constrained or set to 1, the model gave 451.6 ps. Over the 120
+rising and 120 falling clock-to-output tables of each model, the first
+models were longer by:
+
+==========  ================  ================
+Revision    Slow              Fast
+==========  ================  ================
+Base        21.9 to 45.4 ps   12.1 to 39.1 ps
+ECO         21.9 to 45.4 ps   12.1 to 39.1 ps
+==========  ================  ================
+
+A fast model that is late at its outputs hides hold misses at the chip
+level. The check and setup arcs and the clock tree path arcs were the
+same in both. ``flow/timing_view.tcl`` now writes the model before any
+report, under a temporary name, and ``flow/model_check.tcl`` compares the
+model's rising and falling ``clk`` to ``out_valid`` arcs at the table's
+first load with the session's latest arrival at the port under the same
+load; within 1 ps the model takes its name, else it is deleted and the
+target fails. The views of the earlier sections were written with the
+report first, so their clock-to-output figures (``clk`` to ``out_valid``
+above) are too long in the same way.
+
+The rebuilt models passed (``timing_view_*.log`` of each revision)::
+
+   base slow  PASS model check: out_valid cell_rise at 1.44000 fF: model 451.65 ps, session 451.61 ps
+   base slow  PASS model check: out_valid cell_fall at 1.44000 fF: model 452.45 ps, session 452.41 ps
+   base fast  PASS model check: out_valid cell_rise at 1.44000 fF: model 281.12 ps, session 281.08 ps
+   base fast  PASS model check: out_valid cell_fall at 1.44000 fF: model 281.74 ps, session 281.70 ps
+   eco  slow  PASS model check: out_valid cell_rise at 1.44000 fF: model 452.62 ps, session 452.58 ps
+   eco  slow  PASS model check: out_valid cell_fall at 1.44000 fF: model 453.38 ps, session 453.34 ps
+   eco  fast  PASS model check: out_valid cell_rise at 1.44000 fF: model 281.51 ps, session 281.47 ps
+   eco  fast  PASS model check: out_valid cell_fall at 1.44000 fF: model 282.14 ps, session 282.10 ps
+
+Given the first release model of the base at slow, in a session that had
+not written a model, the check failed and deleted the file::
+
+   FAIL model check: out_valid cell_rise at 1.44000 fF: model 479.22 ps, session 453.40 ps
+   FAIL model check: out_valid cell_fall at 1.44000 fF: model 475.05 ps, session 454.02 ps
+   Error: bad.tcl, 11 model check: /tmp/probe/bad_slow.lib does not match its session at out_valid; deleted
+
+That session's arrival is 1.6 to 1.8 ps above the one after
+``write_timing_model`` (453.40 against 451.61 ps), so writing the model
+also changes the session's own timing slightly; the check compares with
+the session after the write. It covers one port's two arcs; the other
+outputs' tables are not compared one by one.
 
 Static drop from the sign-off runs (``signoff`` ir, PSM at the 242 feed
 points of each rail):

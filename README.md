@@ -15,8 +15,9 @@ stream and a serial register ring on its own clock.
 ## Release 1.0
 
 Release 1.0 is commit bdc81b5, the scripts and pending list that the
-release run used (`runs/release.rst`); later commits change only records
-and this README. Both revisions give SIGNOFF PASS with every project check
+release run used (`runs/release.rst`); later commits change only records,
+this README and the script that writes the hand-off timing models, which
+the sign-off run does not read. Both revisions give SIGNOFF PASS with every project check
 passing:
 
     SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -115,7 +116,10 @@ Closed:
   added, 0 moved, against 200), SIGNOFF PASS with every own check
   (`runs/release.rst`);
 - the hand-off views of both revisions (`make views`, `make views_eco`;
-  `runs/views.rst`, `doc/integration.rst`).
+  `runs/views.rst`, `doc/integration.rst`). Each timing model is checked
+  against the session that wrote it; the first release models had
+  clock-to-output arcs 12 to 45 ps too long, because a latency report
+  came ahead of the write (`runs/views.rst`, Model check).
 
 Open:
 - no single `make signoff` from an empty checkout has yet built both
