@@ -210,12 +210,21 @@ names_test:
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit tests/names_test.tcl
 
 # CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side, four cores each. The function checks write to
+# a folder of their own, since a sign-off run empties its folder and make early uses the default one.
+.PHONY: ci_function ci_flow
 ci:
-	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) names_test
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) checks
+	$(MAKE) --no-print-directory -j2 ci_function ci_flow
+
+ci_function:
+	$(SIGNOFF) run signoff/knot_msr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+# The flow's own steps run one at a time (-j1), as they do outside CI.
+ci_flow:
+	$(MAKE) -j1 names_test
+	$(MAKE) -j1 place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 checks
 
 # SIGN-OFF
 # A whole run from a clean checkout: the flow to the final database, the sign-off command in every
