@@ -16,8 +16,8 @@ stream and a serial register ring on its own clock.
 
 Release 1.0 is commit bdc81b5, the scripts and pending list that the
 release run used (`runs/release.rst`); later commits change only records,
-this README and the script that writes the hand-off timing models, which
-the sign-off run does not read. Both revisions give SIGNOFF PASS with every project check
+this README, the script that writes the hand-off timing models and the
+`make ci` target, none of which the sign-off run reads. Both revisions give SIGNOFF PASS with every project check
 passing:
 
     SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -180,4 +180,10 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `python3 tests/gen_cases.py` | Regenerates the test cases |
 | `python3 model/knot_model.py tests/cases/NAME` | Checks a case against the model |
 
-CI calls `.ci/run`, which installs what is missing and runs `make ci`.
+CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
+function checks (lock, design, bench, coverage, mutants; output in
+`build/signoff/ci`) run beside the flow to global placement. On a clean
+clone of commit d6d4782, with a layout run sharing the machine, `.ci/run`
+passed in 1,684 s (28 min; the function checks alone 13 min, the flow
+stages about 30% slower than on an idle machine, where the serial target
+took 26 min).
