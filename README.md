@@ -184,6 +184,6 @@ CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement. On a clean
 clone of commit d6d4782, with a layout run sharing the machine, `.ci/run`
-passed in 1,684 s (28 min; the function checks alone 13 min, the flow
+passed in 1,684 s (28 min; mutants took 631 s at four cores, the flow
 stages about 30% slower than on an idle machine, where the serial target
 took 26 min).
