@@ -122,9 +122,14 @@ Closed:
   came ahead of the write (`runs/views.rst`, Model check).
 
 Open:
-- no single `make signoff` from an empty checkout has yet built both
-  revisions; the release run continued the ECO closure run's build
-  (`runs/release.rst`, Not done). Such a run takes about six hours here;
+- a `make signoff NUM_CORES=8` from an empty checkout of commit 45d2082
+  rebuilt the base revision with one miss: data slew 0.3481 ns at SS at
+  `u_repair0/_08330_/A` against 0.32 (`signoff` electrical, listed in
+  `signoff/pending`). Its clock tree stage wrote a database that differs
+  from the earlier build's by checksum with the same log, global routing
+  diverged from there, and the ECO stage's full reroute left one 120 um
+  two-pin net on M2 with twice its capacitance (`runs/release.rst`,
+  Clean-checkout run);
 - the base revision's data slew passes by 1.2 ps at its worst pin, which
   a reroute of that net would not keep;
 - the design is about twice the planned 50,000 cells, mostly in the two
