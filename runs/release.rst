@@ -1,5 +1,96 @@
-Release run: both revisions signed off
-======================================
+Release runs
+============
+
+Clean-checkout run
+------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone
+of commit 45d2082 with an empty ``build/``, from 15:07 UTC on
+2026-12-24. It built the base revision from the RTL: synthesis 3.7 min,
+global placement 10.5 min, clock tree 9.2 min, global route 49.6 min
+(slowed by a CI run beside it), detailed route 60.4 min (0 violations,
+36.7 GB peak), the ECO stage 56 min with its full reroute, the SLVT stage
+and the final report, then ran the sign-off command and the own checks on
+the base revision (18:58 to 19:43) and went on to the ECO revision,
+which was still being built when this section was written.
+
+Base revision::
+
+   SIGNOFF FAIL knot_msr (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   16 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst u_repair0/_08330_/A 0.3481 ns (at most 0.32)
+
+Every own check passed (scan_sim, xsim, clock_report, label_loop,
+vt_share, floorplan_final); the summary failed on the sign-off command's
+miss alone, which ``signoff/pending`` did not list then and lists now.
+
+==========================  ==========================  ==========================
+Figure                      Clean-checkout run          Stepwise run (below)
+==========================  ==========================  ==========================
+Setup, ``func`` SS          +9.3 ps                     +12.8 ps
+Setup, ``shift``/capture    +510.0 ps                   +513.8 ps
+Hold, worst                 +7.6 ps FF, +11.0 ps SS     +7.5 ps FF, +8.0 ps SS
+Data slew                   0.3481 ns at SS (fail)      passed
+Clock pin slew, TT          43.5 ps                     45.7 ps
+Port register skew, SS      28.3 ps                     27.3 ps
+Static IR drop              1.58% (11.1 mV)             1.58% (11.1 mV)
+Power on the workload       150.8 mW                    150.8 mW
+Cells placed                103,582                     103,585
+Utilization                 52.2%                       52.2%
+``clk`` insertion SS, FF    338.4 ps, 235.1 ps          337.5 ps, 235.7 ps
+``clk`` skew SS, FF         62.9 ps, 44.5 ps            62.1 ps, 45.1 ps
+``ring_clk`` insertion      260.5 ps, 157.8 ps          258.9 ps, 157.0 ps
+SRAM clock lead SS, FF      36.3 ps, 23.5 ps            36.8 ps, 23.3 ps
+Label loop at SS            +240.3 ps                   +241.3 ps
+SLVT share                  19.0%                       19.0%
+==========================  ==========================  ==========================
+
+Where the builds part
+~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis, floorplan and placement databases of this run have the
+checksums of the earlier build's (``3_5_place_dp`` 066caf4). The clock
+tree stage's log is the same line for line, but its database is not
+(69688f4 before, 238cc5a here), and global routing diverged from there
+(one more hold endpoint, a few tracks more or less on M4 and M6). The
+detailed router's iterations ran 29,317 / 2,969 / 1,733 / 77 violations
+against 29,321 / 2,934 / 1,747 / 33 and both ended at 0. The ECO stage
+started at -18.0 ps of setup (-4.8 before) and ended at -4.9 ps, which
+the SLVT stage closed with 17 cells.
+
+Cause of the slew miss
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_repair0/_08330_`` (INVx1 RVT) is the only load of ``net18588``,
+which the placement buffer ``place18589`` (BUFx3 LVT) drives from 120 um
+away along the same row (x 233.1 to 353.9 um, y 34.3 um). The net carries
+the repair lane's ``pixel[20]`` towards the output stage with 368 ps of
+setup slack. Probes on the run's databases with the flow's extraction:
+
+==============================  ==============================  ==========================
+                                ECO stage input (``5_3``)       Final database
+==============================  ==============================  ==========================
+Wire on M2 / M3 / M4            118.7 / 10.6 / 1.9 um           115.9 / 9.9 / 4.6 um
+Net resistance                  4.2 kOhm                        4.0 kOhm
+Net capacitance                 15.1 fF                         34.4 fF
+Slew at the load, worst corner  125 ps                          348.1 ps
+==============================  ==============================  ==========================
+
+The ECO stage's slew repair reads the extraction of its input, where the
+net stood at 125 ps, so it had nothing to do; its full reroute then laid
+about the same length on M2 and the capacitance more than doubled (how
+much of it is coupling to neighbouring wires was not read apart). The SLVT stage's slew pass keeps wires and moves loads to
+the flavour with the least input capacitance, which cannot help a single
+0.5 fF load on 34 fF of wire; the driver's own output slew is 112 ps at
+SS, so the wire alone makes most of the 327 ps there. The cure planned
+is a repeater on long nets ahead of the reroute: on the ECO stage's input,
+``repair_design -max_wire_length 100`` added 290 buffers on 286 nets and
+left the worst setup slack on placement estimates at +10.2 ps (a probe;
+not in the flow, and no layout has been built with it). 297 signal nets
+of the final database span more than 100 um, 114 more than 120 um.
+
+Stepwise release run
+--------------------
 
 This run continued the ECO closure run (``runs/eco_closure.rst``) in its
 own clone. The base revision's routed database and its ECO stage are that
@@ -28,7 +119,7 @@ the same (the SLVT stage changes no wire; the new SPEF has the same size,
 159,053,635 bytes).
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -71,7 +162,7 @@ sign-off extraction is unchanged because no wire moved
 revision the pass found no net over 317 ps after its full reroute.
 
 ECO revision layout
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``flow/eco_diagonal.tcl`` on the base's ``5_5_vt.odb`` of this run:
 
@@ -99,7 +190,7 @@ ring flop excepted) and its ``equiv`` check against the ECO synthesis
 passed.
 
 Not done
---------
+~~~~~~~~
 
 * No single ``make signoff`` from an empty checkout has built both
   revisions: the base revision's routed database and ECO stage come from
