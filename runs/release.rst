@@ -11,8 +11,12 @@ global placement 10.5 min, clock tree 9.2 min, global route 49.6 min
 (slowed by a CI run beside it), detailed route 60.4 min (0 violations,
 36.7 GB peak), the ECO stage 56 min with its full reroute, the SLVT stage
 and the final report, then ran the sign-off command and the own checks on
-the base revision (18:58 to 19:43) and went on to the ECO revision,
-which was still being built when this section was written.
+the base revision (18:58 to 19:43) and went on to the ECO revision: its
+synthesis, the patch on the new base's ``5_5_vt.odb`` (94 gates and 1
+register, 28 swept, 98 cells added or resized), repair, full reroute (0
+violations), SLVT stage (2 cells), final report and GDS (19:43 to 21:05),
+then its sign-off run and own checks. The target ended at 21:55 UTC
+(6 h 49 min in all) with exit status 2, the base summary failing.
 
 Base revision::
 
@@ -20,9 +24,25 @@ Base revision::
    FAIL  electrical   16 of 19 items passed
         fail slew/func/SS: 1 pins over; worst u_repair0/_08330_/A 0.3481 ns (at most 0.32)
 
-Every own check passed (scan_sim, xsim, clock_report, label_loop,
-vt_share, floorplan_final); the summary failed on the sign-off command's
-miss alone, which ``signoff/pending`` did not list then and lists now.
+ECO revision::
+
+   SIGNOFF FAIL knot_msr_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  electrical   16 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst u_repair0/_08330_/A 0.3479 ns (at most 0.32)
+
+On both revisions every own check passed (scan_sim, xsim, clock_report,
+label_loop, vt_share, floorplan_final), and ``frozen`` and ``goals``
+passed on the ECO revision (98 cells added or moved against 200). Each
+summary failed on the sign-off command's one miss, the same pin in both,
+which ``signoff/pending`` did not list then and lists now. ECO revision
+figures: setup +1.4 ps at SS in ``func`` and +510.8 ps in ``shift``,
+hold +10.7 ps at SS and +9.1 ps at FF, clock pin slew 43.2 ps, port
+register skew 28.1 ps, drop 1.58% (11.1 mV), 150.8 mW, 103,652 cells,
+52.2% utilization, 0 router violations, label loop +243.5 ps, ``clk``
+insertion 337.4 ps at SS and 235.0 ps at FF, SRAM clock lead 35.6 ps,
+chain 19 with 392 flops shifted without error. The run's ``--record`` wrote
+``runs/signoff_clean_checkout.csv`` (the stepwise run's figures stay in
+``runs/signoff.csv``).
 
 ==========================  ==========================  ==========================
 Figure                      Clean-checkout run          Stepwise run (below)
@@ -81,7 +101,9 @@ net stood at 125 ps, so it had nothing to do; its full reroute then laid
 about the same length on M2 and the capacitance more than doubled (how
 much of it is coupling to neighbouring wires was not read apart). The SLVT stage's slew pass keeps wires and moves loads to
 the flavour with the least input capacitance, which cannot help a single
-0.5 fF load on 34 fF of wire; the driver's own output slew is 112 ps at
+0.5 fF load on 34 fF of wire; the ECO revision keeps the base's wires
+until its own full reroute, which gave the net 347.9 ps again. The
+driver's own output slew is 112 ps at
 SS, so the wire alone makes most of the 327 ps there. The cure planned
 is a repeater on long nets ahead of the reroute: on the ECO stage's input,
 ``repair_design -max_wire_length 100`` added 290 buffers on 286 nets and
@@ -192,12 +214,11 @@ passed.
 Not done
 ~~~~~~~~
 
-* No single ``make signoff`` from an empty checkout has built both
-  revisions: the base revision's routed database and ECO stage come from
-  the ECO closure run, and the steps above were run in turn in the same
-  build. A run from an empty checkout takes about six hours on this
-  machine (about two to the routed database, one for the ECO stage, 1.2
-  for the ECO revision and 1.6 for both sign-offs).
+* This build was not one ``make signoff`` from an empty checkout: the
+  base revision's routed database and ECO stage come from the ECO closure
+  run, and the steps above were run in turn in the same build. The
+  clean-checkout run (above) did build everything in one target, and
+  missed data slew on both revisions.
 * The base's data slew passes by 1.2 ps at its worst pin, a margin that a
   reroute of that net would not keep.
 * The ``rtl`` check rests on 20,000 random cycles for 165 of 38,372

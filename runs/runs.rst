@@ -46,6 +46,8 @@ ECO closure, ECO reordered  final      -3.9 ps     0           +7.5 ps     0    
 ECO closure, final          final      +12.8 ps    0           +7.5 ps     0            0        52.2%, SS 275-338 ps
 Release, base               final      +12.8 ps    0           +7.5 ps     0            0        52.2%, SIGNOFF PASS
 Release, ECO revision       final      +13.3 ps    0           +9.3 ps     0            0        52.2%, SIGNOFF PASS
+Release clean, base         final      +9.3 ps     0           +7.6 ps     0            0        slew 0.3481 ns, FAIL
+Release clean, ECO          final      +1.4 ps     0           +9.1 ps     0            0        slew 0.3479 ns, FAIL
 ==========================  =========  ==========  ==========  ==========  ===========  =======  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -86,4 +88,7 @@ row is sign-off's, with its one miss of 2 data pins at 0.3205 ns at FF.
 The ``Release`` rows are runs/release.rst: the SLVT stage with its slew
 pass on the ECO closure run's ECO database, the ECO revision's layout on
 that database, and sign-off of both revisions (setup at SS and hold at FF
-in ``func``).
+in ``func``). The ``Release clean`` rows are the clean-checkout run of
+runs/release.rst, whose ``signoff run --record`` wrote
+runs/signoff_clean_checkout.csv; each revision failed data slew at one
+pin.

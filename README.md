@@ -33,6 +33,25 @@ they were), and the SLVT stage, the ECO revision's layout, both final
 reports and both sign-off runs followed in the same build with the scripts
 of commit dc81b42 (`runs/release.rst`).
 
+A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from an empty
+checkout of commit 45d2082 (same scripts as bdc81b5 for every stage) built
+both revisions to GDS in six hours (15:07 to 21:05 UTC on 2026-12-24), ran
+both sign-offs and did not reproduce that result:
+
+    SIGNOFF FAIL knot_msr (not signed off): 27 passed; failed: electrical; ...
+    SIGNOFF FAIL knot_msr_eco (not signed off): 28 passed; failed: electrical; ...
+
+Each fails one item, data slew at SS, at the same pin:
+`u_repair0/_08330_/A` reads 0.3481 ns (base) and 0.3479 ns (ECO) against
+0.32. Every other sign-off item and every own check passed on both,
+`frozen` and the ECO budget (98 of 200) included. The build parted from
+the earlier one at the clock tree stage, whose database differed by
+checksum with the same log; after the ECO stage's full reroute a 120 um
+two-pin net on M2 carried twice its earlier capacitance (`runs/release.rst`,
+Clean-checkout run). Both misses are listed in `signoff/pending`. Release
+1.0 therefore stands on the stepwise build, and a build from an empty
+checkout does not yet sign off.
+
 ## Targets and results
 
 The RTL is frozen at commit e692635. Since then `rtl/` has changed only by
@@ -122,16 +141,16 @@ Closed:
   came ahead of the write (`runs/views.rst`, Model check).
 
 Open:
-- a `make signoff NUM_CORES=8` from an empty checkout of commit 45d2082
-  rebuilt the base revision with one miss: data slew 0.3481 ns at SS at
-  `u_repair0/_08330_/A` against 0.32 (`signoff` electrical, listed in
-  `signoff/pending`). Its clock tree stage wrote a database that differs
-  from the earlier build's by checksum with the same log, global routing
-  diverged from there, and the ECO stage's full reroute left one 120 um
-  two-pin net on M2 with twice its capacitance (`runs/release.rst`,
-  Clean-checkout run);
-- the base revision's data slew passes by 1.2 ps at its worst pin, which
-  a reroute of that net would not keep;
+- a `make signoff` from an empty checkout (commit 45d2082) misses data
+  slew at one pin on both revisions (0.3481 and 0.3479 ns at SS at
+  `u_repair0/_08330_/A`, limit 0.32; `signoff/pending`). The flow's
+  stages are not bit-repeatable from the clock tree on, and the ECO
+  stage's full reroute can leave a long M2 net over the limit after its
+  slew repair has run; a repeater on nets over about 100 um ahead of the
+  reroute is planned and not yet built (`runs/release.rst`);
+- in the stepwise build the base revision's data slew passes by 1.2 ps at
+  its worst pin, and the ECO revision of the clean-checkout run kept
+  +1.4 ps of setup at SS;
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
