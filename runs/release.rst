@@ -16,7 +16,9 @@ synthesis, the patch on the new base's ``5_5_vt.odb`` (94 gates and 1
 register, 28 swept, 98 cells added or resized), repair, full reroute (0
 violations), SLVT stage (2 cells), final report and GDS (19:43 to 21:05),
 then its sign-off run and own checks. The target ended at 21:55 UTC
-(6 h 49 min in all) with exit status 2, the base summary failing.
+(6 h 49 min in all) with exit status 2, the base summary failing. The
+views of both revisions then built from its final databases
+(``runs/views.rst``, Clean-checkout views).
 
 Base revision::
 

@@ -194,3 +194,23 @@ points of each rail):
    knot_msr     VSS: Worstcase IR drop: 9.18e-03 V  Percentage drop: 1.31 %
    knot_msr_eco VDD: Worstcase IR drop: 1.11e-02 V  Percentage drop: 1.58 %
    knot_msr_eco VSS: Worstcase IR drop: 9.16e-03 V  Percentage drop: 1.31 %
+
+Clean-checkout views
+--------------------
+
+In the clone of the clean-checkout run (``runs/release.rst``), brought to
+commit 8a253c9 after the run (later commits change only records, the
+views' scripts and ``make ci``), ``make views NUM_CORES=4`` and ``make
+views_eco NUM_CORES=4`` wrote all eleven views of each revision from that
+run's final databases, about two minutes each, and every model passed its
+check::
+
+   base slow  PASS model check: out_valid cell_rise at 1.44000 fF: model 452.73 ps, session 452.69 ps
+   base fast  PASS model check: out_valid cell_rise at 1.44000 fF: model 281.80 ps, session 281.75 ps
+   eco  slow  PASS model check: out_valid cell_rise at 1.44000 fF: model 450.10 ps, session 450.06 ps
+   eco  fast  PASS model check: out_valid cell_rise at 1.44000 fF: model 279.90 ps, session 279.86 ps
+
+These databases miss data slew at one pin (``runs/release.rst``), so
+their views are not for hand-off; the integration notes keep the views of
+the stepwise build.
+
