@@ -207,7 +207,8 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement. On a clean
-clone of commit d6d4782, with a layout run sharing the machine, `.ci/run`
-passed in 1,684 s (28 min; mutants took 631 s at four cores, the flow
-stages about 30% slower than on an idle machine, where the serial target
-took 26 min).
+clone of commit 271fdc7 on an otherwise idle machine, `.ci/run` passed in
+1,673 s (28 min), no faster than the serial target's 26 min of an earlier
+run: at four cores the mutants take about 10 minutes, and the flow's
+global placement stays the longest step. CI is still over its 20 minute
+aim.
