@@ -119,15 +119,25 @@ utl::info FLW 963 "$split_leaves of [llength $leaves] clock leaves over $leaf_sl
 # Routed wires put a few data pins over the sign-off slew limit of 320 ps, some only at the fast
 # corner, whose Liberty allows more. The limit is set on the design for this repair alone.
 # scan_en, held low by the functional constraints, is released so that its tree is repaired too.
+# The full reroute below lays every wire again, and a load's slew moves with it: in the clean-
+# checkout run a 120 um two-pin net on M2 went from 125 ps at this point to 348 ps after the
+# reroute (its capacitance from 15.1 to 34.4 fF at the same length), and the next four pins of
+# that database stood at 300 to 312 ps. The repair therefore aims 20% under the limit (256 ps)
+# and puts a repeater on every net longer than 100 um, where wire resistance makes the slew
+# grow with the square of the length (runs/release.rst, Cause of the slew miss).
+set slew_margin 20        ;# percent under the limit
+set max_wire_length 100   ;# um
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin 5 -max_wire_length $max_wire_length -verbose
+utl::info FLW 955 "eco: design rule repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 set_case_analysis 0 [get_ports scan_en]
 
 # The resizer judges new buffers on estimated wires, which a routed database lacks, so a pin that
 # the extracted wires still put over the limit gets the next larger driver of the same function
 # and threshold voltage instead.
-set slew_aim 300.0   ;# ps
+set slew_aim [expr {320.0 * (100 - $slew_margin) / 100}]   ;# ps
 
 proc knot_slow_pins {aim} {
   set found {}
@@ -200,6 +210,17 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 knot_extract 5_4_eco
 knot_report eco
+
+# Data pins that the rerouted wires put over the sign-off limit at the slow corner. The stage
+# cannot mend them without another route; the line tells the run's reader where to look.
+set slow_after [knot_slow_pins 320.0]
+set worst_after 0.0
+foreach entry $slow_after { set worst_after [expr {max($worst_after, [lindex $entry 1])}] }
+utl::info FLW 956 [format "eco: nets with a data load over 320 ps at the slow corner after the reroute: %d, worst %.1f ps" \
+  [llength $slow_after] $worst_after]
+foreach entry $slow_after {
+  utl::warn FLW 957 [format "eco: %s drives a load at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
 
 set over 0
 set worst 0.0
