@@ -109,9 +109,30 @@ driver's own output slew is 112 ps at
 SS, so the wire alone makes most of the 327 ps there. The cure planned
 is a repeater on long nets ahead of the reroute: on the ECO stage's input,
 ``repair_design -max_wire_length 100`` added 290 buffers on 286 nets and
-left the worst setup slack on placement estimates at +10.2 ps (a probe;
-not in the flow, and no layout has been built with it). 297 signal nets
+left the worst setup slack on placement estimates at +10.2 ps (a probe). 297 signal nets
 of the final database span more than 100 um, 114 more than 120 um.
+
+Cure in the flow
+~~~~~~~~~~~~~~~~
+
+From commit 929a910 the ECO stage's design rule repair aims 20% under the
+limit (256 ps) and puts a repeater on every net longer than 100 um, ahead
+of the full reroute; the drivers that the extracted wires still put over
+256 ps get the next larger size, as before at 300 ps. After the reroute the
+stage counts the data loads over 320 ps at the slow corner (FLW-0956) and
+names their drivers (FLW-0957). The margin comes from the clean-checkout
+run's final database (a probe at SS with the run's SPEF): besides the
+failing pin, four pins stood at 300 to 312 ps, on nets of 68 to 101 um
+driven by AO21x1, XNOR2x2, BUFx2 and BUFx5 cells, so 5% under the limit
+was too little for what a reroute moves.
+
+A probe ran the stage up to its route on that run's ``5_3_fillcell.odb``
+with the new settings: 357 buffers on 344 nets (293 of them long wires)
+and 7 cells resized by the repair, 8 of 13 drivers then sized up, and after
+the setup and hold repair the worst slack on the stage's extraction was
++7.4 ps for setup and +10.0 ps for hold (the stage's start: -18.0 ps and
+-11.9 ps at FF). The probe stopped before the route; the layout with the
+cure comes from the next clean-checkout run.
 
 Stepwise release run
 --------------------

@@ -143,11 +143,15 @@ Closed:
 Open:
 - a `make signoff` from an empty checkout (commit 45d2082) misses data
   slew at one pin on both revisions (0.3481 and 0.3479 ns at SS at
-  `u_repair0/_08330_/A`, limit 0.32; `signoff/pending`). The flow's
-  stages are not bit-repeatable from the clock tree on, and the ECO
-  stage's full reroute can leave a long M2 net over the limit after its
-  slew repair has run; a repeater on nets over about 100 um ahead of the
-  reroute is planned and not yet built (`runs/release.rst`);
+  `u_repair0/_08330_/A`, limit 0.32). The flow's stages are not
+  bit-repeatable from the clock tree on, and the ECO stage's full reroute
+  can leave a long M2 net over the limit after its slew repair has run.
+  Since commit 929a910 the stage's repair aims 20% under the limit and
+  puts a repeater on every net over 100 um ahead of the reroute
+  (`runs/release.rst`, Cure in the flow); no layout built with it has
+  been through sign-off yet. `signoff/pending` no longer lists the two
+  misses, since the sign-off command fails a row under which nothing
+  fails, so a build that still misses the limit fails `electrical`;
 - in the stepwise build the base revision's data slew passes by 1.2 ps at
   its worst pin, and the ECO revision of the clean-checkout run kept
   +1.4 ps of setup at SS;
