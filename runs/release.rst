@@ -80,6 +80,22 @@ against 29,321 / 2,934 / 1,747 / 33 and both ended at 0. The ECO stage
 started at -18.0 ps of setup (-4.8 before) and ended at -4.9 ps, which
 the SLVT stage closed with 17 cells.
 
+The cause was read afterwards on that run's placed database. Four more
+runs of the clock tree stage from it (two at eight threads, two at one)
+each gave a database of its own, yet the tree builder's output
+(``4_1_pre_repair_hold_setup.odb``) was the same in all, and so were
+the stage's logs. Written to DEF, two of the databases differ only in
+the order of the loads on 3 to 11 of the ``clock_branch_*`` nets, with
+the same cells, places and connections. The balancing step of the stage
+(``flow/clocked.tcl``) visits the clock taps in the order of
+``lsort -dictionary`` on the instances' Tcl handles, which spell memory
+addresses, so the taps' pad buffers join their branch net in an order
+that changes from run to run, even on one thread. The global router
+takes a net's pins in that order, and the route parts from there.
+Sorting the taps by name would make the stage repeatable; the flow of
+this record keeps the old order (a handle reads, for example,
+``_e835626a14560000_p_odb__dbInst``).
+
 Cause of the slew miss
 ~~~~~~~~~~~~~~~~~~~~~~
 
