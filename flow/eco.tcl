@@ -120,18 +120,38 @@ utl::info FLW 963 "$split_leaves of [llength $leaves] clock leaves over $leaf_sl
 # corner, whose Liberty allows more. The limit is set on the design for this repair alone.
 # scan_en, held low by the functional constraints, is released so that its tree is repaired too.
 # The full reroute below lays every wire again, and a load's slew moves with it: in the clean-
-# checkout run a 120 um two-pin net on M2 went from 125 ps at this point to 348 ps after the
-# reroute (its capacitance from 15.1 to 34.4 fF at the same length), and the next four pins of
-# that database stood at 300 to 312 ps. The repair therefore aims 20% under the limit (256 ps)
-# and puts a repeater on every net longer than 100 um, where wire resistance makes the slew
-# grow with the square of the length (runs/release.rst, Cause of the slew miss).
+# checkout run of commit 45d2082 a 120 um two-pin net on M2 went from 125 ps at this point to
+# 348 ps after the reroute (its capacitance from 15.1 to 34.4 fF at the same length), and the
+# next four pins of that database stood at 300 to 312 ps. The repair therefore aims 20% under the
+# limit (256 ps), and a second pass puts a repeater on every net longer than 100 um, where wire
+# resistance makes the slew grow with the square of the length (runs/release.rst, Cause of the
+# slew miss). The resizer judges a repeater on estimated wires, which in the next clean-checkout
+# run put a BUFx2 on the worst setup path and left it at -31.8 ps after the reroute, so the second
+# pass leaves alone every net whose driver has less than repeater_slack of setup slack.
 set slew_margin 20        ;# percent under the limit
 set max_wire_length 100   ;# um
+set repeater_slack 100.0  ;# ps at the slow corner
 set_max_transition 320 [current_design]
 unset_case_analysis [get_ports scan_en]
 set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin 5 -verbose
+set cells_slew [llength [$block getInsts]]
+set protected {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {$pin ne "NULL" && [get_property $pin slack_max] < $repeater_slack} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+}
 repair_design -slew_margin $slew_margin -cap_margin 5 -max_wire_length $max_wire_length -verbose
-utl::info FLW 955 "eco: design rule repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+foreach net $protected { $net setDoNotTouch 0 }
+utl::info FLW 955 [format "eco: design rule repair added %d cells for slew and capacitance, %d repeaters on long nets; %d nets under %.0f ps of setup slack kept from repeaters" \
+  [expr {$cells_slew - $cells_before}] [expr {[llength [$block getInsts]] - $cells_slew}] [llength $protected] $repeater_slack]
 set_case_analysis 0 [get_ports scan_en]
 
 # The resizer judges new buffers on estimated wires, which a routed database lacks, so a pin that
@@ -158,18 +178,30 @@ proc knot_slow_pins {aim} {
   return $found
 }
 
+# The next size is the next larger drive strength of the same function, never just the next
+# larger area: XNOR2x1 is larger than XNOR2x2 and weaker, and a swap from the one to the other
+# took a load from 257 ps to 456 ps in a clean-checkout run.
+proc knot_drive {text} {
+  return [expr {double([string map {p .} [string trimright $text f]])}]
+}
+
 proc knot_size_up {inst} {
   set pattern {^(.*?)x([0-9p]+f?)(_ASAP7_75t_[A-Z]+)$}
   set name [[$inst getMaster] getName]
   if {![regexp $pattern $name -> base drive flavour]} { return 0 }
-  set area [get_property [lindex [get_lib_cells */$name] 0] area]
+  set strength [knot_drive $drive]
   set best ""
+  set best_strength 0.0
   foreach candidate [get_lib_cells */${base}x*$flavour] {
-    if {![regexp $pattern [get_name $candidate] -> candidate_base] || $candidate_base ne $base} continue
+    if {![regexp $pattern [get_name $candidate] -> candidate_base candidate_drive] || $candidate_base ne $base} continue
     if {[get_property $candidate dont_use]} continue
-    set candidate_area [get_property $candidate area]
-    if {$candidate_area <= $area} continue
-    if {$best eq "" || $candidate_area < [get_property $best area]} { set best $candidate }
+    set candidate_strength [knot_drive $candidate_drive]
+    if {$candidate_strength <= $strength} continue
+    if {$best eq "" || $candidate_strength < $best_strength ||
+        ($candidate_strength == $best_strength && [get_property $candidate area] < [get_property $best area])} {
+      set best $candidate
+      set best_strength $candidate_strength
+    }
   }
   if {$best eq ""} { return 0 }
   $inst swapMaster [[ord::get_db] findMaster [get_name $best]]
