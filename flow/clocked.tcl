@@ -83,10 +83,13 @@ proc set_pad {buffer count} {
   dict set pads [$buffer getName] $chain
 }
 
-set clock_taps [lsort -dictionary [lmap inst [$block getInsts] {
+# The taps are visited in the order of their names. Sorting the instances' Tcl handles, which
+# spell memory addresses, had given another order in each run, and with it another order of the
+# loads on the branch nets, which the global router reads (runs/release.rst, Where the builds part).
+set clock_taps [lmap entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
   if {![string match clock_tap_* [$inst getName]]} continue
-  set inst
-}]]
+  list [$inst getName] $inst
+}]] { lindex $entry 1 }]
 set pads {}
 set natural {}
 foreach tap $clock_taps { dict set natural [$tap getName] [tap_arrival $tap] }
