@@ -93,7 +93,7 @@ addresses, so the taps' pad buffers join their branch net in an order
 that changes from run to run, even on one thread. The global router
 takes a net's pins in that order, and the route parts from there.
 A handle reads, for example, ``_e835626a14560000_p_odb__dbInst``.
-From commit 3c0f0d8 the stage sorts the taps by name; two runs of it from
+From commit cef51c0 the stage sorts the taps by name; two runs of it from
 the same placed database (two threads each) then wrote databases with the
 same checksum, and the same clock figures as before (``clk`` at SS 290.2
 to 343.7 ps, skew 53.5 ps). No build past the clock tree has been made
