@@ -1,8 +1,98 @@
 Release runs
 ============
 
-Clean-checkout run
-------------------
+Second clean-checkout run, with the first slew cure
+---------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` started at 23:02 UTC
+on 2026-12-24 in a fresh clone of commit 929a910 (the first slew cure,
+below under Cure in the flow) with an empty ``build/``. During global
+placement the clone was brought to commit 36c2c75, which changes only
+this record, the README and ``signoff/pending``, none of which the flow
+reads before sign-off. Synthesis took 3.3 min, global placement 11.0 min,
+the clock tree 7.7 min, global route 43.4 min and detailed route 56.3 min
+(0 violations). The placed database had the checksum of both earlier
+builds; the clock tree stage's had not (see Where the builds part).
+
+The ECO stage with the first cure added 354 cells in its design rule
+repair (repeaters on 293 long wires) and sized up 10 drivers, and its full
+reroute ended with 0 violations after 53 minutes at a peak of 38.7 GB.
+On its own extraction it then read:
+
+::
+
+   [INFO FLW-0950] eco slow: setup WNS -31.8 ps, TNS -0.0 ns, hold WNS 8.8 ps
+   [INFO FLW-0956] eco: nets with a data load over 320 ps at the slow corner after the reroute: 1, worst 456.5 ps
+   [WARNING FLW-0957] eco: u_scorer1\/_63436_ drives a load at 456.5 ps
+
+Both misses came from the cure itself:
+
+* The worst setup path (``u_analysis_buffer/center[0][42]`` to
+  ``chroma_b_correction_s1[0]`` of scorer lane 1, the endpoint that the
+  earlier runs also left nearest zero) now ended in ``wire24641``, a
+  BUFx2 that the long-wire repair had put on its last net: 76 ps in
+  ``_76994_`` (OA211x2) into 12 fF and 54 ps in the buffer. The repair
+  and the setup repair after it judge a new net on no extracted wire at
+  all, so the loss showed only after the reroute.
+* ``knot_size_up`` took the cell of the next larger area as the next size.
+  For XNOR2x2 that is XNOR2x1, which is larger and weaker; the lower aim
+  of 256 ps had picked ``u_scorer1/_63436_`` (257 ps at its load) for it,
+  and after the reroute its load stood at 456.5 ps.
+
+The SLVT stage brought setup to -15.3 ps with 9 cells and could not move
+the slew. The final report and GDS followed, and the run was stopped at
+02:25 UTC at the start of the base revision's sign-off, since both misses
+were certain; the ECO revision was not built.
+
+Commit aa2c9bf corrects both: the repeaters come in a second repair pass
+that leaves alone every net whose driver has less than 100 ps of setup
+slack, and a driver is sized up to the next larger drive strength of the
+same function and flavour, never to a weaker cell. The corrected ECO
+stage then ran on the same build's routed database (``5_3_fillcell.odb``,
+the clone at commit aa2c9bf, the stage, the SLVT stage, the final report
+and GDS run by their recipes one after another, not by ``make``):
+
+::
+
+   [INFO FLW-0955] eco: design rule repair added 57 cells for slew and capacitance, 279 repeaters on long nets; 20261 nets under 100 ps of setup slack kept from repeaters
+   [INFO FLW-0965] 10 of 16 drivers over 256.0 ps sized up
+   [INFO FLW-0960] eco: 424 cells added, resized or moved, 866 nets changed, 468 wires removed
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0950] eco slow: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 11.3 ps
+   [INFO FLW-0950] eco fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 7.1 ps
+   [INFO FLW-0956] eco: nets with a data load over 320 ps at the slow corner after the reroute: 0, worst 0.0 ps
+   [INFO FLW-0966] eco: register clock pins over 55 ps at the slow corner: 7, worst 58.9 ps
+
+The stage took 66 minutes (51 of them in the reroute, 38.3 GB peak), the
+SLVT stage found nothing to do (0 paths under its 5 ps aim, 0 nets over
+317 ps), and the final report read +0.28 ps of setup at SS on the flow's
+extraction (``u_analysis_buffer/center[0][42]`` to
+``level_s1[0][12]`` of scorer lane 1), hold +11.3 ps at SS and +7.1 ps at
+FF, ``clk`` insertion 276.0 to 342.0 ps at SS (skew 66.0 ps) and 191.6 to
+237.5 ps at FF. The setup margin on the flow's reading is thin; the sign-off
+command reads its own extraction.
+
+``signoff run signoff/knot_msr.toml -j 8`` on that final database (03:41
+to 04:20 UTC, without ``--record``) gave::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   SIGNOFF PASS knot_msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +0.28 ps at SS in ``func`` (+497.6 ps in ``shift`` and
+``capture``), hold +11.3 ps at SS and +7.2 ps at FF, ``clk`` arrival
+311.9 ps at SS, clock skew 51.7 ps, clock pin slew 54.1 ps at TT (43.5 ps
+in the first clean-checkout run; the ECO stage splits clock leaves only
+ahead of its reroute, and after it 7 register clock pins stood over its
+55 ps aim at SS, worst 58.9 ps), port register skew
+30.1 ps, drop 1.53% (10.7 mV), 150.8 mW, 103,910 cells placed, 52.3%
+utilization, 0 router and 0 DRC violations. The own checks were not run
+on it, and the ECO revision was not built on it. Setup holds by 0.28 ps
+only.
+
+First clean-checkout run
+------------------------
 
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone
 of commit 45d2082 with an empty ``build/``, from 15:07 UTC on

@@ -48,6 +48,8 @@ Release, base               final      +12.8 ps    0           +7.5 ps     0    
 Release, ECO revision       final      +13.3 ps    0           +9.3 ps     0            0        52.2%, SIGNOFF PASS
 Release clean, base         final      +9.3 ps     0           +7.6 ps     0            0        slew 0.3481 ns, FAIL
 Release clean, ECO          final      +1.4 ps     0           +9.1 ps     0            0        slew 0.3479 ns, FAIL
+Second clean, first cure    final      -15.3 ps    -0.0 ns     +6.5 ps     0            0        slew 456.5 ps, stopped
+Second clean, second cure   final      +0.3 ps     0           +7.1 ps     0            0        base SIGNOFF PASS
 ==========================  =========  ==========  ==========  ==========  ===========  =======  =====================
 
 Cells are the synthesized standard cells with scan flops, before

@@ -15,9 +15,12 @@ stream and a serial register ring on its own clock.
 ## Release 1.0
 
 Release 1.0 is commit bdc81b5, the scripts and pending list that the
-release run used (`runs/release.rst`); later commits change only records,
+release run used (`runs/release.rst`). Later commits change records,
 this README, the script that writes the hand-off timing models and the
-`make ci` target, none of which the sign-off run reads. Both revisions give SIGNOFF PASS with every project check
+`make ci` target, and also two flow stages: the ECO stage's slew repair
+(commits 929a910 and aa2c9bf) and the order in which the clock tree
+stage visits its taps (cef51c0). A build of the current flow is therefore
+not the released layout. Both revisions give SIGNOFF PASS with every project check
 passing:
 
     SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -44,13 +47,31 @@ both sign-offs and did not reproduce that result:
 Each fails one item, data slew at SS, at the same pin:
 `u_repair0/_08330_/A` reads 0.3481 ns (base) and 0.3479 ns (ECO) against
 0.32. Every other sign-off item and every own check passed on both,
-`frozen` and the ECO budget (98 of 200) included. The build parted from
-the earlier one at the clock tree stage, whose database differed by
-checksum with the same log; after the ECO stage's full reroute a 120 um
-two-pin net on M2 carried twice its earlier capacitance (`runs/release.rst`,
-Clean-checkout run). Both misses are listed in `signoff/pending`. Release
-1.0 therefore stands on the stepwise build, and a build from an empty
-checkout does not yet sign off.
+`frozen` and the ECO budget (98 of 200) included. After the ECO stage's
+full reroute a 120 um two-pin net on M2 carried twice its earlier
+capacitance (`runs/release.rst`, First clean-checkout run).
+
+A second `make signoff` from an empty checkout, of commit 929a910 with a
+first cure in the ECO stage (repair 20% under the slew limit, repeaters on
+nets over 100 um), was stopped at the base revision's sign-off: the cure
+itself had put a BUFx2 on the worst setup path (-31.8 ps after the
+reroute, -15.3 ps after the SLVT stage) and sized an XNOR2x2 to the
+weaker XNOR2x1 (456.5 ps at its load). Commit aa2c9bf keeps repeaters off
+nets under 100 ps of setup slack and sizes by drive strength. That ECO
+stage, run by its recipes on the same build's routed database, left no
+data load over 320 ps and +0.28 ps of setup on the flow's extraction, and
+the sign-off command on the base revision's final database gave:
+
+    SIGNOFF PASS knot_msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +0.28 ps at SS, hold +11.3 ps at SS and +7.2 ps at FF, clock
+pin slew 54.1 ps at TT (limit 60), port register skew 30.1 ps, drop
+1.53%, 150.8 mW and 103,910 cells, 0 router and DRC violations.
+
+That is not a clean-checkout run: the ECO revision was not built on it,
+the own checks were not run, and no `make signoff` of the current flow
+has been run from an empty checkout (`runs/release.rst`, Second
+clean-checkout run). Release 1.0 therefore stands on the stepwise build.
 
 ## Targets and results
 
@@ -141,17 +162,15 @@ Closed:
   came ahead of the write (`runs/views.rst`, Model check).
 
 Open:
-- a `make signoff` from an empty checkout (commit 45d2082) misses data
-  slew at one pin on both revisions (0.3481 and 0.3479 ns at SS at
-  `u_repair0/_08330_/A`, limit 0.32). The flow's stages are not
-  bit-repeatable from the clock tree on, and the ECO stage's full reroute
-  can leave a long M2 net over the limit after its slew repair has run.
-  Since commit 929a910 the stage's repair aims 20% under the limit and
-  puts a repeater on every net over 100 um ahead of the reroute
-  (`runs/release.rst`, Cure in the flow); no layout built with it has
-  been through sign-off yet. `signoff/pending` no longer lists the two
-  misses, since the sign-off command fails a row under which nothing
-  fails, so a build that still misses the limit fails `electrical`;
+- no `make signoff` from an empty checkout has signed off the ECO
+  revision. The first (commit 45d2082) missed data slew at one pin on both
+  revisions; the second (commit 929a910) was stopped when its slew cure
+  cost setup and slew elsewhere. The corrected cure (commit aa2c9bf) has
+  been run only as the ECO stage of that second build, whose base
+  revision then gave SIGNOFF PASS with +0.28 ps of setup at SS. A whole clean-checkout run takes
+  about seven hours (`runs/release.rst`);
+- the clock tree stage is repeatable since commit cef51c0 (taps visited by
+  name, not by Tcl handle); no build past the tree has used that order;
 - in the stepwise build the base revision's data slew passes by 1.2 ps at
   its worst pin, and the ECO revision of the clean-checkout run kept
   +1.4 ps of setup at SS;
