@@ -167,11 +167,13 @@ Open:
   revisions; the second (commit 929a910) was stopped when its slew cure
   cost setup and slew elsewhere. The corrected cure (commit aa2c9bf) has
   been run only as the ECO stage of that second build, whose base
-  revision then gave SIGNOFF PASS with +0.28 ps of setup at SS. A whole clean-checkout run takes
-  about seven hours (`runs/release.rst`);
+  revision then gave SIGNOFF PASS with +0.28 ps of setup at SS. A whole
+  clean-checkout run takes about seven hours (`runs/release.rst`);
 - the clock tree stage is repeatable since commit cef51c0 (taps visited by
   name, not by Tcl handle); no build past the tree has used that order;
-- in the stepwise build the base revision's data slew passes by 1.2 ps at
+- setup margins are thin: the base revision of the corrected ECO stage
+  holds by 0.28 ps at SS, and its clock pin slew reads 54.1 ps against 60;
+  in the stepwise build the base revision's data slew passes by 1.2 ps at
   its worst pin, and the ECO revision of the clean-checkout run kept
   +1.4 ps of setup at SS;
 - the design is about twice the planned 50,000 cells, mostly in the two
