@@ -23,21 +23,12 @@ module knot_control (
   input  logic       out_room,
 
   // ANALYSIS LINE BUFFER
-  input  logic       analysis_beat_valid,
-  input  logic       analysis_beat_ready,
-  input  logic [8:0] analysis_next_pair,
-  input  logic [3:0] analysis_next_row,
-  input  logic [7:0] analysis_next_band,
   input  logic       analysis_flush_busy,
   input  logic       analysis_flush_step,
   output logic       analysis_beat_enable,
   output logic       analysis_flush_enable,
 
   // REPAIR LINE BUFFER
-  input  logic       repair_beat_valid,
-  input  logic       repair_beat_ready,
-  input  logic [8:0] repair_next_pair,
-  input  logic [3:0] repair_next_row,
   output logic       repair_beat_enable,
   output logic       repair_flush_enable,
 
@@ -74,15 +65,20 @@ module knot_control (
   logic [12:0] out_beat;
   logic [9:0]  out_band;
   logic [5:0]  row_credit;
+  logic [5:0]  row_credit_next;
   logic        row_credit_ok;
   logic        row_read;
-  logic        label_row_begins;
-  logic        analysis_row_first;
+  logic        analysis_row_here;
+  logic        analysis_row_next;
+  logic        analysis_row_begins;
+  logic        flush_row_begins;
   logic        analysis_flush_open;
   logic [2:0]  grown_credit;
+  logic [2:0]  grown_credit_next;
   logic        grown_ok;
   logic        band_grown;
-  logic        repair_band_first;
+  logic        repair_band_here;
+  logic        repair_band_next;
   logic        repair_band_begins;
 
   // CORE RESET
@@ -187,14 +183,26 @@ module knot_control (
   // PORT PERMITS
   // Both permits act through the ready flops one cycle later. A transfer in this cycle is assumed
   // whenever ready is set, so the port's valid stays off the path. When none comes, the port loses
-  // one cycle at a strip end while stopping.
+  // one cycle at a strip end while stopping, or before a row or band that waits for an interlock.
   assign analysis_boundary_next = analysis_strip_first
     | (analysis_port_ready & (analysis_port_beat == BAND_LAST_BEAT) & (analysis_port_band + 10'd1 == strip_end));
   assign repair_boundary_next = repair_strip_end
     | (repair_port_ready & (repair_port_beat == BAND_LAST_BEAT) & (repair_port_band + 10'd1 == strip_end));
 
-  assign analysis_accept = !frozen_next & !idle & !(stop_in_force & analysis_boundary_next);
-  assign repair_accept = !frozen_next & !idle & !(stop_in_force & repair_boundary_next);
+  // The beat that the port would take next opens a labeler row (analysis) or a band (repair). Row 0
+  // of a strip writes nothing to the labeler.
+  assign analysis_row_here = (analysis_port_beat[8:0] == 9'd0) & !analysis_strip_first;
+  assign analysis_row_next = analysis_port_ready
+    ? ((analysis_port_beat[8:0] == 9'd511)
+       & !((analysis_port_beat == BAND_LAST_BEAT) & (analysis_port_band + 10'd1 == strip_end)))
+    : analysis_row_here;
+  assign repair_band_here = repair_port_beat == 13'd0;
+  assign repair_band_next = repair_port_ready ? (repair_port_beat == BAND_LAST_BEAT) : repair_band_here;
+
+  assign analysis_accept = !frozen_next & !idle & !(stop_in_force & analysis_boundary_next)
+                         & (row_credit_ok | !analysis_row_next);
+  assign repair_accept = !frozen_next & !idle & !(stop_in_force & repair_boundary_next)
+                       & (grown_ok | !repair_band_next);
 
   // OUTPUT POSITION
   // Output transfers are counted a cycle late, to keep out_ready off the counters.
@@ -218,12 +226,15 @@ module knot_control (
   end
 
   // ROW INTERLOCK
-  // A row that the labeler starts to write needs the same row of the band three back read out. Row 0 of a
-  // strip writes nothing, and the strip's last row is written by the flush.
-  assign analysis_row_first = (analysis_next_pair == 9'd0) & ((analysis_next_row != 4'd0) | (analysis_next_band != 8'd0));
+  // A row that the labeler starts to write needs the same row of the band three back read out. The
+  // credit is taken at the analysis port by the first pair of the row, and by the flush for the
+  // strip's last row. The flush begins before the line buffer takes a beat of the next strip, and
+  // the port runs at most two beats ahead of the line buffer, all of them in row 0 of that strip,
+  // so the two never take a credit in the same cycle.
   assign row_read = weight_row_done & !frozen;
-  assign label_row_begins = (analysis_beat_valid & analysis_beat_ready & analysis_row_first)
-                          | (analysis_flush_step & !analysis_flush_open);
+  assign analysis_row_begins = analysis_port_taken & analysis_row_here;
+  assign flush_row_begins = analysis_flush_step & !analysis_flush_open;
+  assign row_credit_next = row_credit + 6'(row_read) - 6'(analysis_row_begins | flush_row_begins);
 
   always_ff @(posedge clk) begin
     if (rst | start_now) begin
@@ -231,11 +242,8 @@ module knot_control (
       row_credit_ok <= 1'b1;
     end
     else begin
-      if (row_read & !label_row_begins)
-        row_credit <= row_credit + 6'd1;
-      else if (label_row_begins & !row_read)
-        row_credit <= row_credit - 6'd1;
-      row_credit_ok <= (label_row_begins & !row_read) ? (row_credit != 6'd1) : ((row_credit != 6'd0) | row_read);
+      row_credit <= row_credit_next;
+      row_credit_ok <= row_credit_next != 6'd0;
     end
   end
 
@@ -246,13 +254,14 @@ module knot_control (
       analysis_flush_open <= analysis_flush_busy & (analysis_flush_open | analysis_flush_step);
   end
 
-  assign analysis_beat_enable = !frozen & (row_credit_ok | !analysis_row_first);
+  assign analysis_beat_enable = !frozen;
   assign analysis_flush_enable = !frozen & (row_credit_ok | analysis_flush_open);
 
   // GROWTH INTERLOCK
-  assign repair_band_first = (repair_next_pair == 9'd0) & (repair_next_row == 4'd0);
-  assign repair_band_begins = repair_beat_valid & repair_beat_ready & repair_band_first;
+  // The credit is taken at the repair port by the first beat of each band.
+  assign repair_band_begins = repair_port_taken & repair_band_here;
   assign band_grown = grow_done & !frozen;
+  assign grown_credit_next = grown_credit + 3'(band_grown) - 3'(repair_band_begins);
 
   always_ff @(posedge clk) begin
     if (rst | start_now) begin
@@ -260,16 +269,13 @@ module knot_control (
       grown_ok <= 1'b0;
     end
     else begin
-      if (band_grown & !repair_band_begins)
-        grown_credit <= grown_credit + 3'd1;
-      else if (repair_band_begins & !band_grown)
-        grown_credit <= grown_credit - 3'd1;
-      grown_ok <= (repair_band_begins & !band_grown) ? (grown_credit != 3'd1) : ((grown_credit != 3'd0) | band_grown);
+      grown_credit <= grown_credit_next;
+      grown_ok <= grown_credit_next != 3'd0;
     end
   end
 
   // REPAIR PERMITS
-  assign repair_beat_enable = !frozen & out_room & (grown_ok | !repair_band_first);
+  assign repair_beat_enable = !frozen & out_room;
   assign repair_flush_enable = !frozen & out_room;
 
 endmodule

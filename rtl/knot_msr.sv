@@ -164,9 +164,6 @@ module knot_msr
   // LINE BUFFERS
   logic          analysis_beat_enable;
   logic          analysis_flush_enable;
-  logic [8:0]    analysis_next_pair;
-  logic [3:0]    analysis_next_row;
-  logic [7:0]    analysis_next_band;
   logic          analysis_flush_busy;
   logic          analysis_flush_step;
   logic          analysis_win_valid;
@@ -175,8 +172,6 @@ module knot_msr
   logic [26:0]   analysis_win_row_parity;
   logic          repair_beat_enable;
   logic          repair_flush_enable;
-  logic [8:0]    repair_next_pair;
-  logic [3:0]    repair_next_row;
   logic          repair_win_valid;
   logic [1007:0] repair_win_pixels;
   logic [15:0]   repair_win_tag;
@@ -193,9 +188,9 @@ module knot_msr
     .beat_ready   (analysis_beat_ready),
     .beat_enable  (analysis_beat_enable),
     .flush_enable (analysis_flush_enable),
-    .next_pair    (analysis_next_pair),
-    .next_row     (analysis_next_row),
-    .next_band    (analysis_next_band),
+    .next_pair    (),
+    .next_row     (),
+    .next_band    (),
     .flush_busy   (analysis_flush_busy),
     .flush_step   (analysis_flush_step),
     .win_valid    (analysis_win_valid),
@@ -214,8 +209,8 @@ module knot_msr
     .beat_ready   (repair_beat_ready),
     .beat_enable  (repair_beat_enable),
     .flush_enable (repair_flush_enable),
-    .next_pair    (repair_next_pair),
-    .next_row     (repair_next_row),
+    .next_pair    (),
+    .next_row     (),
     .next_band    (),
     .flush_busy   (),
     .flush_step   (),
@@ -462,19 +457,10 @@ module knot_msr
     .repair_accept         (repair_accept),
     .out_taken             (out_taken),
     .out_room              (out_room),
-    .analysis_beat_valid   (analysis_beat_valid),
-    .analysis_beat_ready   (analysis_beat_ready),
-    .analysis_next_pair    (analysis_next_pair),
-    .analysis_next_row     (analysis_next_row),
-    .analysis_next_band    (analysis_next_band),
     .analysis_flush_busy   (analysis_flush_busy),
     .analysis_flush_step   (analysis_flush_step),
     .analysis_beat_enable  (analysis_beat_enable),
     .analysis_flush_enable (analysis_flush_enable),
-    .repair_beat_valid     (repair_beat_valid),
-    .repair_beat_ready     (repair_beat_ready),
-    .repair_next_pair      (repair_next_pair),
-    .repair_next_row       (repair_next_row),
     .repair_beat_enable    (repair_beat_enable),
     .repair_flush_enable   (repair_flush_enable),
     .weight_row_done       (weight_row_done),
