@@ -106,9 +106,11 @@ again on the repair stream, later. The repair stream may begin band k only
 after the analysis stream has delivered band k+1 completely, or the last band
 of the strip when k is the last band. The block sustains two pixels a cycle
 when the analysis stream runs two bands ahead of the repair stream and both
-are fed without gaps. Any other feed order that keeps the rule above never
-deadlocks the block, but can make it hold ``analysis_ready`` or
-``repair_ready`` low.
+are fed without gaps. Once the rule allows band k, the repair stream must
+offer it without waiting for analysis beyond band k+2. After a stop it must
+offer it without waiting for the next strip, which the block does not take.
+A feed order that keeps these rules never deadlocks the block, but can make
+it hold ``analysis_ready`` or ``repair_ready`` low.
 
 The output carries every band of the repair stream, in order, with one output
 beat for each repair beat.
@@ -331,12 +333,14 @@ configuration other than ``run`` must be changed only while ``idle`` is 1.
 Changed while the core runs, the affected pixels take any mix of old and new
 settings, and the timing of the streams is unchanged.
 
-``diagonal_rule`` of the ECO revision is an exception to that mix. The
-labels that the labeler stores for a row depend on the bit, and the next row
-reads them, so a change between two rows of a band can join a region of that
-band to an unrelated one. The kept pixels of the band are then those of
-neither setting. The bit must therefore change only while ``idle`` is 1, and
-a change while the core runs is outside this specification.
+``frame_bands`` and ``diagonal_rule`` of the ECO revision are exceptions.
+Both must change only while ``idle`` is 1, and a change of either while the
+core runs is outside this specification. The line buffers take a new
+``frame_bands`` at once but the band sequence of the strip in flight keeps
+the old one, so the strip takes two heights and a later stop never
+completes. The labels that the labeler stores for a row depend on
+``diagonal_rule``, and the next row reads them, so a change between two rows
+of a band can join a region of that band to an unrelated one.
 
 Run and stop
 ------------
@@ -359,8 +363,9 @@ freeze, before either input port can take another beat. A cleared ``run``
 counts as a stop when ``ring_shift`` stays low for at least 9 ``clk``
 periods between the access that clears it and the next access. With less
 than 7 the two freezes can merge, and the core then never sees ``run`` low.
-Two accesses are at least one ``ring_clk`` period apart, which is 10.6
-``clk`` periods in ``func``, so every stop written through the ring counts.
+Between two accesses ``ring_shift`` must stay low at the pin for at least one
+``ring_clk`` period, which is 10.6 ``clk`` periods in ``func``, so every stop
+written through the ring counts.
 
 The strip in flight is the one that the analysis stream is in when the
 freeze ends. When the stream stands exactly at a strip boundary, with the
@@ -383,6 +388,13 @@ both through synchronizers on ``clk``, and ``ring_rst_n`` also through one on
   has seen ``run`` low and then high before it starts.
 * A ring reset (``ring_rst_n`` low) resets the core as above, and also
   restores every configuration field to its default and aborts a ring access.
+
+The ring takes ``ring_rst_n`` through a two-flop synchronizer on
+``ring_clk``. A ring access may begin at the third ``ring_clk`` edge after
+``ring_rst_n`` rises, or later. An access that begins earlier writes the
+configuration but reads ``ring_out`` one or two positions late. A core reset
+leaves the ring alone, so an access may begin at the first ``ring_clk`` edge
+after ``rst_n`` rises.
 
 ``analysis_ready``, ``repair_ready`` and ``out_valid`` are low from at most
 3 ``clk`` edges after a reset input falls until after the core has been

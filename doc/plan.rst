@@ -538,16 +538,18 @@ west and east strips, the pin channels and the middle.
 * A branch buffer serves the taps of one region, a tap serves up to 200
   registers of the branch in one lane, and a leaf serves up to 24 registers
   within 30 um.
-* Every buffer and gate of the tree is SLVT, and the trunk wires run on M5
-  to M7 (clock wire RC taken from M5).
-* Early branches and taps are padded with small buffers at their inputs
-  until their leaves meet the latest tap at SS.
+* The root, trunk, fanout, branch, tap and leaf buffers (BUFx24, BUFx16f and
+  BUFx12f) and the unit clock gates (ICGx4) are SLVT. Clock nets route on M4
+  to M7, and the tree is sized with the wire RC of M5, where the trunk is
+  meant to run.
+* Early branches and taps are padded with LVT buffers (BUFx2) at their
+  inputs until their leaves meet the latest tap at SS.
 
 The SRAM clock pins are taken off the tree before it is built. Each group
-of up to four macros of a branch gets an SRAM branch buffer on the fanout
-net of its gate and a buffer beside each clock pin, padded so that the
-macros are clocked up to 40 ps ahead of the registers at their pins, which
-covers part of the macros' 50 ps hold. ``ring_clk`` is left to the stock
+of up to four macros of a branch gets an SRAM branch buffer (SLVT BUFx16f)
+on the fanout net of its gate and an LVT BUFx8 beside each clock pin,
+padded so that the macros are clocked up to 40 ps ahead of the registers at
+their pins, which covers part of the macros' 50 ps hold. ``ring_clk`` is left to the stock
 tree builder.
 
 ========================  ==========
