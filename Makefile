@@ -142,13 +142,35 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Constraints of every mode against the placed design, then the floorplan and scan targets.
 PLACED = $(RESULTS)/3_place.odb
 
+# CONSTRAINTS_DIR can name a folder of altered copies, to see the check fail.
+CONSTRAINTS_DIR ?= $(CURDIR)/constraints
+
 checks: $(PLACED)
 	for mode in func shift capture; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode \
-	    ODB=$(CURDIR)/$(PLACED) MODE=$$mode || exit 1; \
+	    ODB=$(CURDIR)/$(PLACED) MODE=$$mode CONSTRAINTS=$(CONSTRAINTS_DIR)/$$mode.sdc || exit 1; \
 	done
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.log
+
+# The constraint check must fail in every mode when one endpoint is unconstrained. The copies lack
+# the output delays of ring_out.
+CONSTRAINTS_BAD = $(BUILD)/constraints_bad
+
+.PHONY: constraints_test
+constraints_test: $(PLACED)
+	rm -rf $(CONSTRAINTS_BAD)
+	mkdir -p $(CONSTRAINTS_BAD)
+	grep -v 'ring_out' constraints/knot_msr.sdc > $(CONSTRAINTS_BAD)/knot_msr.sdc
+	for mode in func shift capture; do \
+	  sed 's#constraints/knot_msr.sdc#$(CURDIR)/$(CONSTRAINTS_BAD)/knot_msr.sdc#' constraints/$$mode.sdc > $(CONSTRAINTS_BAD)/$$mode.sdc; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=constraints_bad_$$mode \
+	    ODB=$(CURDIR)/$(PLACED) MODE=$$mode CONSTRAINTS=$(CURDIR)/$(CONSTRAINTS_BAD)/$$mode.sdc > $(CONSTRAINTS_BAD)/$$mode.log 2>&1; then \
+	    echo "constraints of $$mode without the ring_out output delays passed the check"; exit 1; \
+	  fi; \
+	  grep -E 'FLW-0930 .* 0 names match nothing, [1-9][0-9]* check_setup warnings' $(CONSTRAINTS_BAD)/$$mode.log || \
+	    { tail -n 20 $(CONSTRAINTS_BAD)/$$mode.log; exit 1; }; \
+	done
 
 early: $(PLACED)
 	$(SIGNOFF) run signoff/knot_msr.toml --early $(PLACED)
@@ -225,6 +247,7 @@ ci_flow:
 	$(MAKE) -j1 place
 	$(MAKE) -j1 early
 	$(MAKE) -j1 checks
+	$(MAKE) -j1 constraints_test
 
 # SIGN-OFF
 # A whole run from a clean checkout: the flow to the final database, the sign-off command in every
@@ -253,9 +276,10 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	python3 scripts/signoff_summary.py --report build/signoff/knot_msr/report.json --own $(OWN) \
 	  --checks '$(OWN_CHECKS)' --pending signoff/pending --summary build/signoff/summary.txt \
 	  --proposed build/signoff/pending.proposed; echo $$? > $(OWN)/summary.status
-	$(MAKE) --no-print-directory signoff_eco; base=$$(cat $(OWN)/summary.status); \
+	$(MAKE) --no-print-directory signoff_eco; eco=$$?; base=$$(cat $(OWN)/summary.status); \
 	  echo "base revision: $$([ $$base = 0 ] && echo passed or open || echo failed), see build/signoff/summary.txt"; \
-	  exit $$base
+	  echo "ECO revision: $$([ $$eco = 0 ] && echo passed or open || echo failed or not built), see build/signoff/summary_eco.txt"; \
+	  [ $$base = 0 ] && [ $$eco = 0 ]
 
 # Feed points of the drop analysis, generated from the floorplan's M9 straps and committed.
 sources: $(RESULTS)/2_floorplan.odb
@@ -498,6 +522,36 @@ eco_timing:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(notdir $(basename $(ECO_TIMING_ODB))) \
 	  ODB=$(abspath $(ECO_TIMING_ODB)) TIMING_NAME=$(notdir $(basename $(ECO_TIMING_ODB)))
 
+# Wires and vias of every clock net in the ECO revision against the base, where the requirements
+# freeze the clock tree. Only the net that gains the new flop may differ.
+CLOCK_WIRES_BASE ?= $(RESULTS)/6_final.odb
+CLOCK_WIRES_ECO  ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_WIRES       = $(BUILD)/clock_wires
+
+.PHONY: clock_wires
+clock_wires:
+	mkdir -p $(CLOCK_WIRES)
+	ODB=$(CLOCK_WIRES_BASE) DEF=$(CLOCK_WIRES)/base.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > $(CLOCK_WIRES)/base.log
+	ODB=$(CLOCK_WIRES_ECO) DEF=$(CLOCK_WIRES)/eco.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > $(CLOCK_WIRES)/eco.log
+	python3 scripts/clock_wires.py --base $(CLOCK_WIRES)/base.def --eco $(CLOCK_WIRES)/eco.def | tee $(CLOCK_WIRES)/clock_wires.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Worst port paths of a revision at each corner in func, from its final database and the sign-off
+# run's extraction at that corner.
+PORT_REVISION ?= base
+PORT_RESULTS   = $(BUILD)/results/asap7/knot_msr/$(PORT_REVISION)
+PORT_SIGNOFF   = build/signoff/$(call signoff_name,$(PORT_REVISION))/parasitics
+
+.PHONY: port_timing
+port_timing:
+	for corner in slow fast; do \
+	  spef=$(PORT_SIGNOFF)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  test -s $$spef || { echo "$$spef is missing: run the sign-off command first"; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=$(PORT_REVISION) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	    RUN_LOG_NAME_STEM=port_timing_$$corner PORT_CORNER=$$corner ODB=$(abspath $(PORT_RESULTS)/6_final.odb) \
+	    PORT_SDC=$(CURDIR)/constraints/func.sdc SPEF=$(abspath $$spef) || exit 1; \
+	done
+
 # Register-by-register equivalence of the labeler and the ring in a patched database with the ECO
 # synthesis, scan_en held low. It pairs registers by name and proves each next state.
 ECO_EQUIV_ODB ?= $(ECO_RESULTS)/5_4_diagonal.odb
@@ -537,7 +591,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # in build/signoff/summary_eco.txt. The command reads its pending rows, knot_msr_eco:*, from
 # signoff/pending, and the own checks' rows of this revision stand in signoff/pending_eco.
 ECO_OWN        = build/signoff/own_eco
-ECO_OWN_CHECKS = scan_sim xsim clock_report label_loop vt_share floorplan_final
+ECO_OWN_CHECKS = scan_sim xsim clock_report label_loop vt_share floorplan_final clock_wires
 ECO_CHECK_VARS = REVISION=eco SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=$(BUILD)/scan_eco \
                  XSIM=$(ECO)/xsim XSIM_TB=$(ECO)/tb/xsim \
                  XSIM_RTL='$(filter %/knot_pkg.sv,$(ECO_RTL)) $(filter-out %/knot_pkg.sv,$(ECO_RTL))'

@@ -154,11 +154,12 @@ gave it. ``make signoff`` gives them for both revisions.
 
 Every figure comes from the release run (``runs/release.rst``), which
 signed off both revisions. The port rows come from one OpenROAD session a
-revision on its final database with the sign-off run's SS and FF
-extraction and the flow's constraints (``constraints/func.sdc``, in which
-``scan_en`` is free, so scan ports are timed as in ``shift`` at the
-functional clock); ``signoff`` slack passed every mode at every corner on
-both revisions. The block's drop adds to the chip grid's, so the chip must
+revision and corner on its final database with the sign-off run's
+extraction at that corner and the functional constraints
+(``constraints/func.sdc``, in which ``scan_en`` is held at 0), as
+``make port_timing`` runs it now. ``signoff`` slack passed every mode at
+every corner on both revisions, and it times the scan ports in ``shift`` and
+``capture``. The block's drop adds to the chip grid's, so the chip must
 keep its own drop within the rest of the budget at the block's M9 straps.
 
 Abstract

@@ -5,7 +5,7 @@ read_db $::env(ODB)
 # with_output_to_variable would swallow an error of read_sdc, so the output is caught here.
 sta::redirect_string_begin
 set code [catch {
-  read_sdc constraints/$::env(MODE).sdc
+  read_sdc $::env(CONSTRAINTS)
   check_setup -verbose
 } result]
 set messages [sta::redirect_string_end]
@@ -15,11 +15,9 @@ if {$code} {
 }
 
 # NAMES AND ENDPOINTS
-# A name that matches nothing fails every mode. In shift, registers behind a clock gate whose test
-# enable is held high get no clock in OpenSTA, so their endpoints are left to sign-off's own timer.
 set unmatched [regexp -all -line {not found} $messages]
 set unchecked [regexp -all -line {^Warning: } $messages]
-if {$unmatched || ($::env(MODE) ne "shift" && $unchecked)} {
+if {$unmatched || $unchecked} {
   utl::error FLW 930 "constraints of $::env(MODE): $unmatched names match nothing, $unchecked check_setup warnings"
 }
 utl::info FLW 931 "constraints of $::env(MODE) match the design and constrain every endpoint"

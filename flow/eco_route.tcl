@@ -86,17 +86,24 @@ proc knot_eco_route {name} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
 
   # Full reroute
-  # With ECO_FULL_ROUTE set, every net loses its wires and is routed again along its guides, as a
-  # detailed route from global route would. On the closure run's repair the route of the changed
-  # nets alone reached a million violations at a fifth of its first iteration.
+  # With ECO_FULL_ROUTE set, every signal net loses its wires and is routed again along its guides,
+  # as a detailed route from global route would. On the closure run's repair the route of the
+  # changed nets alone reached a million violations at a fifth of its first iteration. Clock nets
+  # keep their wires unless the edits changed them, so the tree stays as it was routed.
+  set clock_kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $dirty [$net getName]]} continue
+    dict set clock_kept [$net getName] [knot_wire_shape $net]
+  }
   if {[env_var_equals ECO_FULL_ROUTE 1]} {
     set cleared 0
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_kept [$net getName]]} continue
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
-    utl::info FLW 969 "$name: wires of all $cleared routed nets removed for a full reroute"
+    utl::info FLW 969 "$name: wires of $cleared routed nets removed for a full reroute, [dict size $clock_kept] clock nets kept"
   }
 
   # Guides of kept nets
@@ -154,6 +161,11 @@ proc knot_eco_route {name} {
     if {[dict get $::knot_before_wire $net_name] ne [knot_wire_shape $net]} { incr rerouted }
   }
   utl::info FLW 968 "$name: $open nets without wires, $rerouted unchanged nets with new wires"
+  set clock_moved {}
+  dict for {net_name shape} $clock_kept {
+    if {[knot_wire_shape [$block findNet $net_name]] ne $shape} { lappend clock_moved $net_name }
+  }
+  utl::info FLW 958 "$name: [llength $clock_moved] of [dict size $clock_kept] kept clock nets with new wires [lrange $clock_moved 0 9]"
 
   # Fill
   filler_placement $::env(FILL_CELLS)
