@@ -64,10 +64,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=overflow",
+      "+test=overflow +then=repair_interlock",
       "+test=edges",
       "+test=quiet",
-      "+test=dense"
+      "+test=dense +then=row_interlock"
     ]
   },
   "spec": "doc/plan.rst",

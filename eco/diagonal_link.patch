@@ -195,7 +195,7 @@
    localparam int LEAD_IN_EDGES      = 2;
    localparam int BAND_PERIOD_LIMIT  = 8448;
    localparam int LATENCY_LIMIT      = 525;
-@@ -696,10 +696,10 @@
+@@ -743,10 +743,10 @@
        return;
      if (read_bits[CONFIG_BITS-1:0] !== ring_model)
        fail($sformatf("configuration read back as %h, expected %h", read_bits[CONFIG_BITS-1:0], ring_model));
@@ -210,7 +210,7 @@
      ring_model  = write_bits;
    endtask
  
-@@ -1011,7 +1011,7 @@
+@@ -1128,7 +1128,7 @@
    task automatic test_both_resets();
      bit aborted;
      int resets_before;
@@ -219,19 +219,19 @@
      int target_edge;
      realtime offset;
      power_on();
-@@ -1076,7 +1076,7 @@
-       repeat (4) void'(draw(stream, 2));
+@@ -1204,7 +1204,7 @@
  
+   task automatic run_test(input bit case_given);
      case (test_name)
 -      "overflow", "edges", "quiet", "dense": case_name = test_name;
 +      "overflow", "edges", "quiet", "dense", "diagonal", "diagonal_rule": case_name = test_name;
+       "repair_interlock":                    case_name = "overflow";
+       "row_interlock":                       case_name = "diagonal";
        default:                               case_name = "workload";
-     endcase
-     void'($value$plusargs("case=%s", case_name));
-@@ -1093,7 +1093,7 @@
-       "core_reset":  test_core_reset();
-       "ring_reset":  test_ring_reset();
-       "both_resets": test_both_resets();
+@@ -1228,7 +1228,7 @@
+       "both_resets":      test_both_resets();
+       "repair_interlock": test_repair_interlock();
+       "row_interlock":    test_row_interlock();
 -      "overflow", "edges", "quiet":
 +      "overflow", "edges", "quiet", "diagonal", "diagonal_rule":
          test_clean(frame_bands >= 2 ? 2 : 3);

@@ -18,6 +18,8 @@ module knot_msr_tb;
   localparam int CORE_RESET_CYCLES  = 6;
   localparam int RING_RESET_CYCLES  = 4;
   localparam int PROGRESS_LIMIT     = 20000;
+  localparam int ROW_IDLE_CYCLES    = 1500;
+  localparam int ROW_STALL_LIMIT    = 4;  // one-cycle flush wait of a row-0 beat, with margin
   localparam int EDGE_LIMIT         = 700000;
   localparam realtime RING_PERIOD   = 10.0;
   localparam realtime PROBE_LEAD    = 0.01;
@@ -28,6 +30,7 @@ module knot_msr_tb;
   localparam int FEED_ONE_BAND = 2;
   localparam int FEED_RULE     = 3;
   localparam int FEED_AHEAD    = 4;
+  localparam int FEED_ROWS     = 5;
 
   // OUTPUT READY MODES
   localparam int OUT_HIGH      = 0;
@@ -95,6 +98,7 @@ module knot_msr_tb;
   string       test_name  = "workload";
   string       case_root  = "tests/cases";
   string       case_name  = "";
+  string       next_test  = "";
   int          seed       = 1;
   realtime     clk_period = 0.943;
   int unsigned random_state [4];
@@ -135,6 +139,7 @@ module knot_msr_tb;
   int     analysis_gap       = 0;
   int     repair_gap         = 0;
   int     out_low_burst      = 0;
+  int     repair_idle_row    = -1;
   longint repair_edges [$];
 
   // CORE STATE AS THE BENCH SEES IT
@@ -145,6 +150,7 @@ module knot_msr_tb;
   int     reset_count        = 0;
   longint last_output_edge   = -1;
   longint start_edge         = 0;
+  longint test_start_edge    = 0;
 
   // OUTPUT CHECK STATE
   bit          hold_pending      = 1'b0;
@@ -157,6 +163,11 @@ module knot_msr_tb;
   int          repair_stalls     = 0;
   int          lead_rows_max     = 0;
   int          shared_lead_min   = 1000;
+  bit          row_stall_check   = 1'b0;
+  bit          row_open          = 1'b0;
+  int          row_stall         = 0;
+  int          row_stall_max     = 0;
+  int          row_entry_max     = 0;
 
   // FIGURES
   bit     timing_checks   = 1'b0;
@@ -166,19 +177,20 @@ module knot_msr_tb;
   longint last_band_edge  = 0;
 
   // RING STATE
-  logic [CONFIG_BITS-1:0] ring_model      = '0;
-  bit                     ring_abort      = 1'b0;
-  bit                     access_active   = 1'b0;
-  int                     access_edge     = 0;
-  int                     access_count    = 0;
-  longint                 shift_rise_edge = 0;
-  longint                 shift_fall_edge = 0;
-  longint                 ring_quiet      = 0;
-  longint                 ring_reset_age  = 0;
-  int                     idle_rule       = IDLE_ANY;
-  longint                 idle_rule_from  = 0;
-  bit                     idle_known      = 1'b0;
-  bit                     idle_seen       = 1'b0;
+  logic [CONFIG_BITS-1:0] ring_model        = '0;
+  bit                     ring_abort        = 1'b0;
+  bit                     access_active     = 1'b0;
+  int                     access_edge       = 0;
+  int                     access_count      = 0;
+  longint                 access_first_edge = 0;
+  longint                 shift_rise_edge   = 0;
+  longint                 shift_fall_edge   = 0;
+  longint                 ring_quiet        = 0;
+  longint                 ring_reset_age    = 0;
+  int                     idle_rule         = IDLE_ANY;
+  longint                 idle_rule_from    = 0;
+  bit                     idle_known        = 1'b0;
+  bit                     idle_seen         = 1'b0;
 
   // HELPERS
   bit failed = 1'b0;
@@ -332,6 +344,7 @@ module knot_msr_tb;
       FEED_TOGETHER: return rule && (delivered >= band + 2 || analysis_sent == analysis_limit);
       FEED_GAPS:     return rule && !(band == hold_band && analysis_sent < (band + 3) * BAND_BEATS && analysis_sent < analysis_limit);
       FEED_ONE_BAND: return delivered >= ((band + 2 < total) ? band + 2 : total);
+      FEED_ROWS:     return delivered >= band + 3 || analysis_sent == analysis_limit;
       default:       return rule;
     endcase
   endfunction
@@ -383,7 +396,10 @@ module knot_msr_tb;
     stopping          = 1'b0;
     feed_mode         = base_feed_mode;
     repair_edges.delete();
-    driver_flush = 1'b1;
+    repair_idle_row = -1;
+    row_open        = 1'b0;
+    row_stall       = 0;
+    driver_flush    = 1'b1;
   endfunction
 
   // STREAM DRIVERS
@@ -436,6 +452,11 @@ module knot_msr_tb;
         repair_gap = 1 + int'(draw(RANDOM_REPAIR, 3));
     end
     repair_valid <= 1'b0;
+    if (feed_mode == FEED_ROWS && repair_sent < repair_limit && repair_sent % PAIRS == 0
+        && repair_sent / PAIRS != repair_idle_row && repair_permitted()) begin
+      repair_idle_row = repair_sent / PAIRS;
+      repair_gap      = ROW_IDLE_CYCLES;
+    end
     if (repair_gap > 0) begin
       repair_gap = repair_gap - 1;
       return;
@@ -532,6 +553,9 @@ module knot_msr_tb;
     if (out_data !== expect_beats[index])
       fail($sformatf("output beat %0d (row %0d, pair %0d) is %h, expected %h",
                      output_count, index / PAIRS, index % PAIRS, out_data, expect_beats[index]));
+    if (timing_checks && latency > LATENCY_LIMIT)
+      fail($sformatf("repair beat %0d (row %0d, pair %0d) left after %0d cycles, limit %0d",
+                     output_count, index / PAIRS, index % PAIRS, latency, LATENCY_LIMIT));
     if (latency > latency_max)
       latency_max = latency;
     if (output_count % BAND_BEATS == 0) begin
@@ -562,7 +586,7 @@ module knot_msr_tb;
     output_transfer   = out_valid && out_ready;
     lost              = edge_index - reset_fall_edge <= RESET_CLEAR_EDGES;
 
-    if (edge_index > EDGE_LIMIT)
+    if (edge_index - test_start_edge > EDGE_LIMIT)
       fail("watchdog: the test ran past its cycle limit");
 
     // freeze window
@@ -607,6 +631,27 @@ module knot_msr_tb;
     if (core_started && analysis_sent / BAND_BEATS - repair_sent / BAND_BEATS == 3
         && (analysis_sent - repair_sent) / PAIRS < shared_lead_min)
       shared_lead_min = (analysis_sent - repair_sent) / PAIRS;
+
+    // analysis waits inside a row
+    if (row_stall_check && core_started) begin
+      if (analysis_valid && !analysis_ready) begin
+        row_stall = row_stall + 1;
+      end else begin
+        if (row_open && row_stall > ROW_STALL_LIMIT)
+          fail($sformatf("analysis_ready held low %0d cycles inside row %0d of band %0d before pair %0d, limit %0d",
+                         row_stall, (analysis_sent / PAIRS) % 16, analysis_sent / BAND_BEATS,
+                         analysis_sent % PAIRS, ROW_STALL_LIMIT));
+        if (row_open && row_stall > row_stall_max)
+          row_stall_max = row_stall;
+        if (!row_open && row_stall > row_entry_max)
+          row_entry_max = row_stall;
+        row_stall = 0;
+      end
+      if (analysis_transfer && analysis_sent % PAIRS == 0)
+        row_open = 1'b1;
+      if (analysis_transfer && analysis_sent % PAIRS == PAIRS - 1)
+        row_open = 1'b0;
+    end
 
     if (analysis_transfer)
       analysis_taken(edge_index, lost);
@@ -672,6 +717,8 @@ module knot_msr_tb;
         ring_in = write_bits[RING_BITS - shift];
 
       @(posedge ring_probe);
+      if (ring_edge == 1)
+        access_first_edge = ring_edges + 1;
       if (shift >= 1)
         read_bits[RING_BITS - shift] = ring_out;
       access_edge = ring_edge;
@@ -797,9 +844,6 @@ module knot_msr_tb;
       if (band_gap_max > BAND_PERIOD_LIMIT)
         fail($sformatf("output band starts %0d cycles apart, limit %0d", band_gap_max, BAND_PERIOD_LIMIT));
     end
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
   endtask
 
   task automatic core_reset_pulse();
@@ -816,6 +860,27 @@ module knot_msr_tb;
     ring_rst_n = 1'b0;
     #(RING_RESET_CYCLES * RING_PERIOD);
     ring_rst_n = 1'b1;
+  endtask
+
+  // Both releases fall in the first half of a ring_clk period, so an access raised at the next
+  // falling edge takes the first rising edge after the release as its first edge.
+  function automatic realtime early_phase();
+    return RING_PERIOD * (0.05 + 0.35 * real'(draw(RANDOM_TEST, 1000)) / 1000.0) + 0.000137;
+  endfunction
+
+  task automatic quick_access(input logic [CONFIG_BITS-1:0] write_bits, input int expect_overflow_bit,
+                              input longint release_edge);
+    bit aborted;
+    ring_exchange(write_bits, 1, expect_overflow_bit, aborted);
+    if (aborted)
+      fail("access after the reset aborted");
+    if (access_first_edge != release_edge + 1)
+      fail($sformatf("access began at ring_clk edge %0d after the release, not the first",
+                     access_first_edge - release_edge));
+    $display("access from ring_clk edge %0d to %0d, release after edge %0d",
+             access_first_edge, access_first_edge + LEAD_IN_EDGES + RING_BITS - 1, release_edge);
+    idle_rule      = IDLE_HIGH;
+    idle_rule_from = ring_edges + 2;
   endtask
 
   task automatic after_reset(input int strips, input int resets_before);
@@ -867,6 +932,29 @@ module knot_msr_tb;
     finish_test();
   endtask
 
+  // One band a strip, so repair band 0 is offered as soon as the analysis stream ends, well
+  // before its growth is complete.
+  task automatic test_repair_interlock();
+    timing_checks = 1'b1;
+    power_on();
+    start_core(1, 0);
+    wait_outputs();
+    $display("repair latency %0d, repair stall cycles %0d", latency_max, repair_stalls);
+    finish_test();
+  endtask
+
+  // Repair runs three bands behind and idles before each row, so analysis waits for the row
+  // interlock at every row from band 3 on.
+  task automatic test_row_interlock();
+    base_feed_mode  = FEED_ROWS;
+    row_stall_check = 1'b1;
+    power_on();
+    start_core(2, 0);
+    wait_outputs();
+    $display("analysis waited up to %0d cycles before a row and %0d inside one", row_entry_max, row_stall_max);
+    finish_test();
+  endtask
+
   task automatic test_one_band();
     base_feed_mode = FEED_ONE_BAND;
     power_on();
@@ -907,9 +995,6 @@ module knot_msr_tb;
     core_cycles(2000);
     ring_exchange(run_config(1'b0), 1, int'(expect_overflow), aborted);
     core_cycles(2000);
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
   endtask
 
   task automatic test_stop();
@@ -946,6 +1031,9 @@ module knot_msr_tb;
     bit aborted;
     int reset_edge;
     int resets_before;
+    longint release_edge;
+    realtime reset_length;
+    logic [CONFIG_BITS-1:0] inverted;
     power_on();
     start_core(2, 0);
 
@@ -972,12 +1060,28 @@ module knot_msr_tb;
     core_cycles(300);
     start_core(1, 0);
     finish_test();
+
+    // access at the first ring_clk edge after a core reset, every field inverted
+    reset_length = CORE_RESET_CYCLES * clk_period;
+    @(posedge ring_clk);
+    #(early_phase() + RING_PERIOD * $ceil(reset_length / RING_PERIOD) - reset_length);
+    rst_n = 1'b0;
+    #(reset_length);
+    rst_n        = 1'b1;
+    release_edge = ring_edges;
+    inverted     = ~run_config(1'b0);
+    inverted[0]  = 1'b0;
+    quick_access(inverted, expected_overflow_mid(), release_edge);
+    core_cycles(300);
+    start_core(1, 0);
+    finish_test();
   endtask
 
   task automatic test_ring_reset();
     bit aborted;
     int reset_edge;
     int resets_before;
+    longint release_edge;
     power_on();
     start_core(2, 0);
 
@@ -1004,6 +1108,19 @@ module knot_msr_tb;
     if (!aborted)
       fail("ring reset did not end the access");
     after_reset(1, resets_before);
+    start_core(1, 0);
+    finish_test();
+
+    // The case's configuration goes in with the first shifting edge on the third ring_clk edge
+    // after the release. The start access reads it back and the strip runs with it.
+    @(posedge ring_clk);
+    #(early_phase());
+    ring_rst_n = 1'b0;
+    #(RING_RESET_CYCLES * RING_PERIOD);
+    ring_rst_n   = 1'b1;
+    release_edge = ring_edges;
+    quick_access(run_config(1'b0), 0, release_edge);
+    core_cycles(300);
     start_core(1, 0);
     finish_test();
   endtask
@@ -1065,9 +1182,65 @@ module knot_msr_tb;
     finish_test();
   endtask
 
+  // TEST DISPATCH
+  task automatic clear_test_state();
+    base_feed_mode  = FEED_TOGETHER;
+    feed_mode       = FEED_TOGETHER;
+    out_ready_mode  = OUT_HIGH;
+    hold_band       = -1;
+    timing_checks   = 1'b0;
+    row_stall_check = 1'b0;
+    latency_max     = 0;
+    band_gap_max    = 0;
+    analysis_stalls = 0;
+    repair_stalls   = 0;
+    lead_rows_max   = 0;
+    shared_lead_min = 1000;
+    row_stall_max   = 0;
+    row_entry_max   = 0;
+    quiet_edges     = 0;
+    test_start_edge = posedges;
+  endtask
+
+  task automatic run_test(input bit case_given);
+    case (test_name)
+      "overflow", "edges", "quiet", "dense": case_name = test_name;
+      "repair_interlock":                    case_name = "overflow";
+      "row_interlock":                       case_name = "diagonal";
+      default:                               case_name = "workload";
+    endcase
+    if (case_given)
+      void'($value$plusargs("case=%s", case_name));
+    load_case();
+    ring_model = default_config();
+    clear_test_state();
+    $display("test %s on case %s from core edge %0d", test_name, case_name, posedges);
+
+    case (test_name)
+      "workload":         test_clean(3);
+      "stalls":           test_stalls();
+      "one_band":         test_one_band();
+      "dense":            test_dense();
+      "ring":             test_ring();
+      "stop":             test_stop();
+      "core_reset":       test_core_reset();
+      "ring_reset":       test_ring_reset();
+      "both_resets":      test_both_resets();
+      "repair_interlock": test_repair_interlock();
+      "row_interlock":    test_row_interlock();
+      "overflow", "edges", "quiet":
+        test_clean(frame_bands >= 2 ? 2 : 3);
+      default:
+        fail({"unknown test ", test_name});
+    endcase
+  endtask
+
   // MAIN SEQUENCE
+  // Sign-off takes at most twelve runs, so a run may carry a second test (+then=NAME). It starts
+  // from a fresh power-on with its own case, and +case applies to the first test only.
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     for (int stream = 0; stream < 4; stream++)
@@ -1075,29 +1248,16 @@ module knot_msr_tb;
     for (int stream = 0; stream < 4; stream++)
       repeat (4) void'(draw(stream, 2));
 
-    case (test_name)
-      "overflow", "edges", "quiet", "dense": case_name = test_name;
-      default:                               case_name = "workload";
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    load_case();
-    ring_model = default_config();
-
-    case (test_name)
-      "workload":    test_clean(3);
-      "stalls":      test_stalls();
-      "one_band":    test_one_band();
-      "dense":       test_dense();
-      "ring":        test_ring();
-      "stop":        test_stop();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "both_resets": test_both_resets();
-      "overflow", "edges", "quiet":
-        test_clean(frame_bands >= 2 ? 2 : 3);
-      default:
-        fail({"unknown test ", test_name});
-    endcase
+    run_test(1'b1);
+    if (next_test != "") begin
+      @(negedge clk);
+      #(clock_phase(clk_period));
+      test_name = next_test;
+      run_test(1'b0);
+    end
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
