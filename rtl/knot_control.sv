@@ -70,6 +70,8 @@ module knot_control (
   logic        row_read;
   logic        analysis_row_here;
   logic        analysis_row_next;
+  logic        analysis_strip_last;
+  logic        flush_due;
   logic        analysis_row_begins;
   logic        flush_row_begins;
   logic        analysis_flush_open;
@@ -184,18 +186,17 @@ module knot_control (
   // Both permits act through the ready flops one cycle later. A transfer in this cycle is assumed
   // whenever ready is set, so the port's valid stays off the path. When none comes, the port loses
   // one cycle at a strip end while stopping, or before a row or band that waits for an interlock.
-  assign analysis_boundary_next = analysis_strip_first
-    | (analysis_port_ready & (analysis_port_beat == BAND_LAST_BEAT) & (analysis_port_band + 10'd1 == strip_end));
+  assign analysis_boundary_next = analysis_strip_first | (analysis_port_ready & analysis_strip_last);
   assign repair_boundary_next = repair_strip_end
     | (repair_port_ready & (repair_port_beat == BAND_LAST_BEAT) & (repair_port_band + 10'd1 == strip_end));
 
   // The beat that the port would take next opens a labeler row (analysis) or a band (repair). Row 0
-  // of a strip writes nothing to the labeler.
+  // of a strip writes nothing to the labeler, but waits until the flush of the strip before it has
+  // its row.
   assign analysis_row_here = (analysis_port_beat[8:0] == 9'd0) & !analysis_strip_first;
   assign analysis_row_next = analysis_port_ready
-    ? ((analysis_port_beat[8:0] == 9'd511)
-       & !((analysis_port_beat == BAND_LAST_BEAT) & (analysis_port_band + 10'd1 == strip_end)))
-    : analysis_row_here;
+    ? (analysis_port_beat[8:0] == 9'd511)
+    : analysis_row_here | (analysis_strip_first & flush_due);
   assign repair_band_here = repair_port_beat == 13'd0;
   assign repair_band_next = repair_port_ready ? (repair_port_beat == BAND_LAST_BEAT) : repair_band_here;
 
@@ -228,10 +229,20 @@ module knot_control (
   // ROW INTERLOCK
   // A row that the labeler starts to write needs the same row of the band three back read out. The
   // credit is taken at the analysis port by the first pair of the row, and by the flush for the
-  // strip's last row. The flush begins before the line buffer takes a beat of the next strip, and
-  // the port runs at most two beats ahead of the line buffer, all of them in row 0 of that strip,
-  // so the two never take a credit in the same cycle.
+  // strip's last row. The port takes no beat of the next strip until the flush can begin, and that
+  // strip's first row takes no credit, so the two never take one in the same cycle.
   assign row_read = weight_row_done & !frozen;
+  assign analysis_strip_last = (analysis_port_beat == BAND_LAST_BEAT) & (analysis_port_band + 10'd1 == strip_end);
+
+  always_ff @(posedge clk) begin
+    if (rst | start_now)
+      flush_due <= 1'b0;
+    else if (analysis_port_taken & analysis_strip_last)
+      flush_due <= 1'b1;
+    else if (flush_row_begins)
+      flush_due <= 1'b0;
+  end
+
   assign analysis_row_begins = analysis_port_taken & analysis_row_here;
   assign flush_row_begins = analysis_flush_step & !analysis_flush_open;
   assign row_credit_next = row_credit + 6'(row_read) - 6'(analysis_row_begins | flush_row_begins);
