@@ -210,7 +210,7 @@
      ring_model  = write_bits;
    endtask
  
-@@ -1128,7 +1128,7 @@
+@@ -1177,7 +1177,7 @@
    task automatic test_both_resets();
      bit aborted;
      int resets_before;
@@ -219,7 +219,7 @@
      int target_edge;
      realtime offset;
      power_on();
-@@ -1204,7 +1204,7 @@
+@@ -1253,7 +1253,7 @@
  
    task automatic run_test(input bit case_given);
      case (test_name)
@@ -228,7 +228,7 @@
        "repair_interlock":                    case_name = "overflow";
        "row_interlock":                       case_name = "diagonal";
        default:                               case_name = "workload";
-@@ -1228,7 +1228,7 @@
+@@ -1277,7 +1277,7 @@
        "both_resets":      test_both_resets();
        "repair_interlock": test_repair_interlock();
        "row_interlock":    test_row_interlock();

@@ -868,17 +868,49 @@ module knot_msr_tb;
     return RING_PERIOD * (0.05 + 0.35 * real'(draw(RANDOM_TEST, 1000)) / 1000.0) + 0.000137;
   endfunction
 
+  task automatic check_first_edge(input longint release_edge, input int first_edge);
+    if (access_first_edge != release_edge + first_edge)
+      fail($sformatf("access began at ring_clk edge %0d after the release, not at edge %0d",
+                     access_first_edge - release_edge, first_edge));
+    $display("access from ring_clk edge %0d to %0d, release after edge %0d",
+             access_first_edge, access_first_edge + LEAD_IN_EDGES + RING_BITS - 1, release_edge);
+  endtask
+
   task automatic quick_access(input logic [CONFIG_BITS-1:0] write_bits, input int expect_overflow_bit,
-                              input longint release_edge);
+                              input longint release_edge, input int first_edge);
     bit aborted;
+    wait (ring_edges >= release_edge + first_edge - 1);
     ring_exchange(write_bits, 1, expect_overflow_bit, aborted);
     if (aborted)
       fail("access after the reset aborted");
-    if (access_first_edge != release_edge + 1)
-      fail($sformatf("access began at ring_clk edge %0d after the release, not the first",
-                     access_first_edge - release_edge));
-    $display("access from ring_clk edge %0d to %0d, release after edge %0d",
-             access_first_edge, access_first_edge + LEAD_IN_EDGES + RING_BITS - 1, release_edge);
+    check_first_edge(release_edge, first_edge);
+    idle_rule      = IDLE_HIGH;
+    idle_rule_from = ring_edges + 2;
+  endtask
+
+  task automatic early_access_read_late(input logic [CONFIG_BITS-1:0] write_bits, input longint release_edge);
+    bit aborted;
+    int lag;
+    logic [RING_BITS-1:0] read_bits;
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] mask;
+    ring_access(write_bits, read_bits, aborted);
+    if (aborted)
+      fail("access after the reset aborted");
+    check_first_edge(release_edge, 1);
+
+    expected = {1'b1, 1'b0, ring_model};
+    lag      = 0;
+    for (int late = 1; late <= 2 && lag == 0; late++) begin
+      mask = {RING_BITS{1'b1}} >> late;
+      if ((read_bits & mask) === (expected >> late))
+        lag = late;
+    end
+    if (lag == 0)
+      fail($sformatf("access at the first edge after the ring reset read %h, not the ring %h one or two positions late",
+                     read_bits, expected));
+    $display("ring_out read %0d positions late", lag);
+    ring_model     = write_bits;
     idle_rule      = IDLE_HIGH;
     idle_rule_from = ring_edges + 2;
   endtask
@@ -1071,7 +1103,7 @@ module knot_msr_tb;
     release_edge = ring_edges;
     inverted     = ~run_config(1'b0);
     inverted[0]  = 1'b0;
-    quick_access(inverted, expected_overflow_mid(), release_edge);
+    quick_access(inverted, expected_overflow_mid(), release_edge, 1);
     core_cycles(300);
     start_core(1, 0);
     finish_test();
@@ -1082,6 +1114,7 @@ module knot_msr_tb;
     int reset_edge;
     int resets_before;
     longint release_edge;
+    logic [CONFIG_BITS-1:0] inverted;
     power_on();
     start_core(2, 0);
 
@@ -1111,16 +1144,32 @@ module knot_msr_tb;
     start_core(1, 0);
     finish_test();
 
-    // The case's configuration goes in with the first shifting edge on the third ring_clk edge
-    // after the release. The start access reads it back and the strip runs with it.
+    // access at the third ring_clk edge after a ring reset
     @(posedge ring_clk);
     #(early_phase());
     ring_rst_n = 1'b0;
     #(RING_RESET_CYCLES * RING_PERIOD);
     ring_rst_n   = 1'b1;
     release_edge = ring_edges;
-    quick_access(run_config(1'b0), 0, release_edge);
+    quick_access(run_config(1'b0), 0, release_edge, 3);
     core_cycles(300);
+    start_core(1, 0);
+    finish_test();
+
+    // access at the first ring_clk edge after a ring reset, every field inverted
+    @(posedge ring_clk);
+    #(early_phase());
+    ring_rst_n = 1'b0;
+    #(RING_RESET_CYCLES * RING_PERIOD);
+    ring_rst_n   = 1'b1;
+    release_edge = ring_edges;
+    inverted     = ~run_config(1'b0);
+    inverted[0]  = 1'b0;
+    early_access_read_late(inverted, release_edge);
+    core_cycles(300);
+    ring_exchange(run_config(1'b0), 1, 0, aborted);
+    if (aborted)
+      fail("access after the early access aborted");
     start_core(1, 0);
     finish_test();
   endtask
