@@ -12,7 +12,7 @@ ECO_RUNS = [
     "+test=core_reset",
     "+test=ring_reset",
     "+test=both_resets",
-    "+test=overflow",
+    "+test=overflow +then=repair_interlock",
     "+test=diagonal",
     "+test=diagonal_rule",
     "+test=stalls +seed=2 +case=diagonal_rule",

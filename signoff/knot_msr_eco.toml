@@ -21,7 +21,7 @@ timescale = "1ns/1fs"
 plusargs = [
   "+test=edges",
   "+test=quiet",
-  "+test=dense",
+  "+test=dense +then=row_interlock",
   "+test=stalls +seed=3 +case=diagonal",
   "+test=edges +case=diagonal_probe",
   "+test=stalls +seed=4 +case=diagonal_probe",
