@@ -391,10 +391,12 @@ both through synchronizers on ``clk``, and ``ring_rst_n`` also through one on
 
 The ring takes ``ring_rst_n`` through a two-flop synchronizer on
 ``ring_clk``. A ring access may begin at the third ``ring_clk`` edge after
-``ring_rst_n`` rises, or later. An access that begins earlier writes the
-configuration but reads ``ring_out`` one or two positions late. A core reset
-leaves the ring alone, so an access may begin at the first ``ring_clk`` edge
-after ``rst_n`` rises.
+``ring_rst_n`` rises, or later, counting from the first edge at least 1 ns
+after the rise (the constraints bound the reset's path by one ``clk``
+period). An access that begins at the first or second edge writes the
+configuration but reads ``ring_out`` two or one positions late. A core
+reset leaves the ring alone, so an access may begin at the first
+``ring_clk`` edge after ``rst_n`` rises.
 
 ``analysis_ready``, ``repair_ready`` and ``out_valid`` are low from at most
 3 ``clk`` edges after a reset input falls until after the core has been

@@ -132,7 +132,7 @@
  
    // UNIT CLOCKS
    logic unit_enable;
-@@ -298,6 +300,7 @@
+@@ -293,6 +295,7 @@
      .clk              (labeler_clock),
      .rst              (rst),
      .start            (start),
