@@ -168,7 +168,7 @@ constraints_test: $(PLACED)
 	    ODB=$(CURDIR)/$(PLACED) MODE=$$mode CONSTRAINTS=$(CURDIR)/$(CONSTRAINTS_BAD)/$$mode.sdc > $(CONSTRAINTS_BAD)/$$mode.log 2>&1; then \
 	    echo "constraints of $$mode without the ring_out output delays passed the check"; exit 1; \
 	  fi; \
-	  grep -E 'FLW-0930 .* 0 names match nothing, [1-9][0-9]* check_setup warnings' $(CONSTRAINTS_BAD)/$$mode.log || \
+	  grep -E 'FLW-0930\] .*: 0 names match nothing, [1-9][0-9]* check_setup warnings' $(CONSTRAINTS_BAD)/$$mode.log || \
 	    { tail -n 20 $(CONSTRAINTS_BAD)/$$mode.log; exit 1; }; \
 	done
 
