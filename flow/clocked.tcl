@@ -187,10 +187,17 @@ foreach inst [$block getInsts] {
     if {[get_property $pin lib_pin_name] eq "clk"} continue
     if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
   }
+  # A macro whose pins reach no register within three cells looks further, up to eight.
   set near {}
-  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat -levels 3] [get_fanout -from $outputs -endpoints_only -flat -levels 3]] {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $register_clock_pin $name]} { dict set near $name [dict get $register_clock_pin $name] }
+  for {set levels 3} {[dict size $near] == 0 && $levels <= 8} {incr levels} {
+    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat -levels $levels] \
+                   [get_fanout -from $outputs -endpoints_only -flat -levels $levels]] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $register_clock_pin $name]} { dict set near $name [dict get $register_clock_pin $name] }
+    }
+  }
+  if {[dict size $near] == 0} {
+    utl::error FLW 959 "[$inst getName]: no register within eight cells of its pins"
   }
   set earliest {}
   set latest {}
