@@ -201,12 +201,12 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks |
+| `make ci` | The test command: lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the placed database, the constraint and floorplan checks, and the constraint check's failure test |
 | `make xsim` | Four-state Icarus simulation of the RTL from flops at X (`runs/xsim.rst`) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make final` | The clock tree, global and detailed route, fill, the ECO and SLVT stages, the final database and the GDS (`make cts`, `make grt` and `make route` stop earlier) |
 | `make eco` | The post-route ECO stage on the routed database, ahead of the SLVT stage and the final report (`runs/eco.rst`) |
-| `make eco_slew` | The slew stage on the ECO stage's database, outside the final database (`runs/eco_closure.rst`) |
+| `make eco_slew` | The slew stage on the ECO stage's database, outside the build and CI; last run at commit 0988552 (`runs/eco_closure.rst`) |
 | `make eco_rtl` | The ECO revision's RTL, testbenches and design description in `build/eco`, from `eco/diagonal_link.patch` on the frozen files |
 | `make eco_bench` | The bench on the ECO revision with `diagonal_rule` clear and set, and the `diagonal` case on the base revision (`ECO_OUT=` for the logs) |
 | `make eco_synth` | The ECO revision's RTL through the flow's synthesis and scan swap (`FLOW_VARIANT=eco`) |
@@ -215,13 +215,16 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 | `make eco_timing`, `make eco_equiv` | Placement-estimate timing of the patched database, and a register-by-register proof of its labeler and ring against the ECO synthesis |
 | `make eco_final` | The ECO revision's final report and GDS |
 | `make signoff_eco` | `signoff run` on the ECO revision (`signoff/knot_msr_eco.toml`) and the project's own checks of its database, with a summary in `build/signoff/summary_eco.txt` |
-| `make eco_buffers` | Ten buffers on the routed database, routed by the ECO stage's steps (`runs/eco.rst`) |
+| `make eco_buffers` | Ten buffers on the routed database, routed by the ECO stage's steps, outside the build and CI; last run at commit b8e3540 (`runs/eco.rst`) |
 | `make final_image` | The layout picture of the final database |
 | `make views` | The base revision's hand-off views in `build/views/base` (`doc/integration.rst`) |
 | `make views_eco` | The ECO revision's hand-off views in `build/views/eco` |
 | `make clock_report`, `make label_loop`, `make vt_share`, `make floorplan_final` | The project's own checks of the final database |
+| `make clock_wires` | Compares every clock net's loads, wires and vias in the ECO revision's final database with the base's; only the net that gains the new flop may differ (an own check of the ECO revision) |
+| `make port_timing` | Worst port paths of a revision (`PORT_REVISION=base` or `eco`) at SS and FF in `func`, on the sign-off run's extraction |
+| `make checks`, `make constraints_test` | The constraint check of every mode on the placed design (no `check_setup` warning may remain), and the same check seen to fail in every mode without the output delays of `ring_out` |
 | `make image` | The layout picture of the placed design |
-| `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks, with a summary in `build/signoff/summary.txt` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | The flow to the final database, `signoff run` in every mode and the project's own checks of both revisions, with summaries in `build/signoff/summary.txt` and `summary_eco.txt`; it fails when either revision fails or does not build (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make sources` | Regenerates the drop analysis feed points (`signoff/knot_msr.sources.toml`) from the floorplan |
 | `make scan_sim` | Shift simulation of every scan chain on the placed netlist (`SCAN_ODB=` for a later database; `make signoff` gives the final one) |
 | `make scan_timing` | Scan port budgets, shift paths and the `scan_en` tree's timing against the `shift` constraints |
