@@ -98,8 +98,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 # Its result takes the place of the filled database ahead of the final report.
 eco: $(RESULTS)/5_4_eco.odb
 
-# The stage routes every signal net again, and clock nets keep their wires. ECO_FULL_ROUTE=0 routes
-# only the changed nets, which has not converged on the full repair.
+# The stage routes every net again. ECO_FULL_ROUTE=0 routes only the changed nets, which has not
+# converged on the full repair.
 ECO_FULL_ROUTE ?= 1
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
@@ -478,9 +478,9 @@ ECO_BASE_NETLIST   ?= $(BUILD)/mapped.v
 ECO_LAYOUT          = $(ECO)/layout
 ECO_DETAILED_ROUTE ?= 1
 ECO_BASE_SPEF      ?= $(RESULTS)/6_final.spef
-# Every signal net is routed again along its guides, as in the base's ECO stage, and clock nets keep
-# the base's wires unless the patch changes them. ECO_DIAGONAL_FULL_ROUTE=0 routes the patch's nets
-# alone, which did not converge for the slew stage (runs/eco_closure.rst).
+# Every net is routed again along its guides, as in the base's ECO stage, the clock tree's too, which
+# make clock_wires then finds. ECO_DIAGONAL_FULL_ROUTE=0 routes the patch's nets alone, which did not
+# converge for the slew stage (runs/eco_closure.rst).
 ECO_DIAGONAL_FULL_ROUTE ?= 1
 
 .PHONY: eco_patch eco_layout

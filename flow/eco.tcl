@@ -119,7 +119,7 @@ utl::info FLW 963 "$split_leaves of [llength $leaves] clock leaves over $leaf_sl
 # Routed wires put a few data pins over the sign-off slew limit of 320 ps, some only at the fast
 # corner, whose Liberty allows more. The limit is set on the design for this repair alone.
 # scan_en, held low by the functional constraints, is released so that its tree is repaired too.
-# The full reroute below lays every signal wire again, and a load's slew moves with it: in the clean-
+# The full reroute below lays every wire again, and a load's slew moves with it: in the clean-
 # checkout run of commit 45d2082 a 120 um two-pin net on M2 went from 125 ps at this point to
 # 348 ps after the reroute (its capacitance from 15.1 to 34.4 fF at the same length), and the
 # next four pins of that database stood at 300 to 312 ps. The repair therefore aims 20% under the

@@ -86,12 +86,14 @@ proc knot_eco_route {name} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
 
   # Full reroute
-  # With ECO_FULL_ROUTE set, every signal net loses its wires and is routed again along its guides,
-  # as a detailed route from global route would. On the closure run's repair the route of the
-  # changed nets alone reached a million violations at a fifth of its first iteration. Clock nets
-  # keep their wires unless the edits changed them, so the tree stays as it was routed.
+  # With ECO_FULL_ROUTE set, every net loses its wires and is routed again along its guides, as a
+  # detailed route from global route would. On the closure run's repair the route of the changed
+  # nets alone reached a million violations at a fifth of its first iteration. ECO_KEEP_CLOCK_WIRES
+  # keeps the wires of unchanged clock nets, without their guides. On the base of commit 477abe5 the
+  # router then left 41 of the 847 kept clock nets broken and stopped (DRT-0206), so it is off.
   set clock_kept {}
   foreach net [$block getNets] {
+    if {![env_var_equals ECO_KEEP_CLOCK_WIRES 1]} break
     if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     if {[dict exists $dirty [$net getName]]} continue
     dict set clock_kept [$net getName] [knot_wire_shape $net]
