@@ -12,11 +12,15 @@ set outputs [all_outputs]
 set rows {}
 foreach {name side kind} {input_setup from max output_setup to max input_hold from min output_hold to min} {
   set ports [expr {$side eq "from" ? $inputs : $outputs}]
-  set paths [find_timing_paths -$side $ports -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  # The paths come by path group, so the worst of them is picked here.
+  set paths [find_timing_paths -$side $ports -path_delay $kind -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     error "no $kind path $side the ports at $corner"
   }
   set path [lindex $paths 0]
+  foreach candidate $paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+  }
   set port [expr {$side eq "from" ? [get_full_name [get_property $path startpoint]] : [get_full_name [get_property $path endpoint]]}]
   set slack [expr {[get_property $path slack]}]
   puts [format "PORT %s %s %.1f ps %s" $corner $name $slack $port]
