@@ -21,7 +21,11 @@ foreach {name side kind} {input_setup from max output_setup to max input_hold fr
   foreach candidate $paths {
     if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
   }
-  set port [expr {$side eq "from" ? [get_full_name [get_property $path startpoint]] : [get_full_name [get_property $path endpoint]]}]
-  set slack [expr {[get_property $path slack]}]
+  if {$side eq "from"} {
+    set port [get_full_name [get_property $path startpoint]]
+  } else {
+    set port [get_full_name [get_property $path endpoint]]
+  }
+  set slack [get_property $path slack]
   puts [format "PORT %s %s %.1f ps %s" $corner $name $slack $port]
 }
