@@ -101,27 +101,27 @@ gave it. ``make signoff`` gives them for both revisions.
 
    * - Figure
      - Limit
-     - Base
-     - ECO
+     - Base, layout of commit eae58ec
+     - ECO, release 1.0
    * - ``clk`` insertion at SS
      - 350 ps
-     - 337.5 ps (``make clock_report``)
+     - 339.7 ps (``make clock_report``)
      - 337.8 ps (``make clock_report``)
    * - ``clk`` insertion at FF
      - 350 ps
-     - 235.7 ps (``make clock_report``)
+     - 246.0 ps (``make clock_report``)
      - 235.5 ps (``make clock_report``)
    * - ``ring_clk`` insertion at SS
      - 350 ps
-     - 258.9 ps (``make clock_report``)
+     - 258.6 ps (``make clock_report``)
      - 258.0 ps (``make clock_report``)
    * - ``ring_clk`` insertion at FF
      - 350 ps
-     - 157.0 ps (``make clock_report``)
+     - 160.3 ps (``make clock_report``)
      - 156.2 ps (``make clock_report``)
    * - Port register skew at SS
      - 47.2 ps from the mean
-     - 27.3 ps (``signoff`` clocks)
+     - 36.0 ps (``signoff`` clocks)
      - 27.5 ps (``signoff`` clocks)
    * - Port register skew at FF
      - 47.2 ps from the mean
@@ -129,38 +129,43 @@ gave it. ``make signoff`` gives them for both revisions.
      - not reported (``signoff`` clocks gives SS)
    * - Worst setup slack from input ports, ``clk`` at SS
      - 0 ps, with 380 ps input delay
-     - +52.7 ps, ``repair_valid`` (port session)
+     - +48.3 ps, ``repair_valid`` (``make port_timing``)
      - +51.5 ps, ``repair_valid`` (port session)
    * - Worst setup slack to output ports, ``clk`` at SS
      - 0 ps, with 470 ps output delay
-     - +153.8 ps, ``scan_out[16]`` (port session)
+     - +147.4 ps, ``repair_ready`` (``make port_timing``)
      - +154.5 ps, ``scan_out[16]`` (port session)
    * - Worst hold slack from input ports at FF
      - 0 ps
-     - +12.2 ps, ``scan_in[1]`` (port session)
+     - -0.1 ps, ``scan_in[4]`` (``make port_timing``)
      - +12.9 ps, ``scan_in[1]`` (port session)
    * - Worst hold slack to output ports at FF
      - 0 ps
-     - +45.9 ps, ``scan_out[12]`` (port session)
+     - +39.1 ps, ``scan_out[11]`` (``make port_timing``)
      - +45.0 ps, ``scan_out[12]`` (port session)
    * - Static IR drop, worst rail
      - 2.5%
-     - 1.58%, 11.1 mV (``signoff`` ir)
+     - 1.28%, 9.0 mV (``signoff`` ir)
      - 1.58%, 11.1 mV (``signoff`` ir)
    * - Share of the IR-drop limit used
      - 100%
-     - 63% (``signoff`` ir)
+     - 51% (``signoff`` ir)
      - 63% (``signoff`` ir)
 
-Every figure comes from the release run (``runs/release.rst``), which
-signed off both revisions. The port rows come from one OpenROAD session a
-revision and corner on its final database with the sign-off run's
-extraction at that corner and the functional constraints
-(``constraints/func.sdc``, in which ``scan_en`` is held at 0), as
-``make port_timing`` runs it now. ``signoff`` slack passed every mode at
-every corner on both revisions, and it times the scan ports in ``shift`` and
-``capture``. The block's drop adds to the chip grid's, so the chip must
-keep its own drop within the rest of the budget at the block's M9 straps.
+The base column is the layout of the corrected RTL (``runs/release.rst``,
+Third clean-checkout run), which misses sign-off by one setup endpoint at
+SS and one hold endpoint at FF, the latter from ``scan_in[4]``, the input
+hold miss above. The ECO column is release 1.0's, on the RTL before the
+port correction; its ECO revision has not been laid out on the new base.
+The base's port rows come from ``make port_timing``: one OpenROAD session
+a corner on the final database with the sign-off run's extraction at that
+corner and ``constraints/func.sdc``, in which ``scan_en`` is held at 0.
+The ECO column's port rows come from a session of release 1.0 whose
+script was not kept with the project, so the constraints that it read are
+not on record. ``signoff`` slack times the scan ports in
+``shift`` and ``capture``. The block's drop adds to the chip grid's, so
+the chip must keep its own drop within the rest of the budget at the
+block's M9 straps.
 
 Abstract
 --------

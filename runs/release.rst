@@ -1,6 +1,94 @@
 Release runs
 ============
 
+Third clean-checkout run, with the corrected port permits
+---------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` started at 15:09 UTC
+on 2026-12-25 in a fresh clone of commit eae58ec, the RTL with the port
+permits of ``runs/interlocks.rst``, on a machine with an empty
+``/var/cache``. It stopped twice and was resumed in the same clone, each
+time from the stage that had failed:
+
+* The clock tree stage stopped with ``key "slow" not known in
+  dictionary``: ``u_analysis_buffer/line_macro[2]`` reached no register
+  within three cells of its pins, so its SRAM tap had no register arrival
+  to aim at. Commit 477abe5 widens the search a level at a time (four
+  levels found 113 registers), and the run went on from the tree at
+  15:54.
+* The ECO stage kept the clock nets' wires through its reroute (commit
+  cb61e4e) and stopped in the router with DRT-0206, 41 kept clock nets
+  broken (``runs/clock_wires.rst``). Commit 4918696 turns that off, and the
+  run went on from the ECO stage at 18:39.
+
+The other commits pulled into the clone change the bench, the ECO
+revision's bench runs, documents and records, which no stage before
+sign-off reads. Synthesis took 4.7 min, global placement 10.9 min, the
+clock tree 10.6 min, global route 32.2 min and detailed route 78.4 min
+(71 min in the router, 0 violations, 35.9 GB peak), the ECO stage's
+reroute 55 min (38.1 GB peak). This machine routed more slowly than the
+one of the earlier runs (56 min for the same stage there).
+
+After the detailed route the flow's own extraction read::
+
+   [INFO FLW-0950] eco_start slow: setup WNS -17.3 ps, TNS -0.0 ns, hold WNS 6.3 ps
+   [INFO FLW-0950] eco_start fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS -4.6 ps
+   [INFO FLW-0951] eco_start clk slow: 11383 sinks, insertion 263.7 to 340.4 ps, skew 76.6 ps
+
+The ECO stage split one clock leaf, added 37 cells for slew and
+capacitance and 210 repeaters, and sized up 7 of 11 drivers; after its
+reroute::
+
+   [INFO FLW-0950] eco slow: setup WNS -33.2 ps, TNS -0.1 ns, hold WNS 8.7 ps
+   [INFO FLW-0950] eco fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS -0.1 ps
+   [INFO FLW-0956] eco: nets with a data load over 320 ps at the slow corner after the reroute: 0, worst 0.0 ps
+   [INFO FLW-0966] eco: register clock pins over 55 ps at the slow corner: 0, worst 49.8 ps
+
+and the SLVT stage moved 37 cells and left::
+
+   [INFO FLW-0950] 5_5_vt slow: setup WNS -11.0 ps, TNS -0.0 ns, hold WNS 8.7 ps
+   [INFO FLW-0950] 5_5_vt fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS -0.1 ps
+
+The worst path after the ECO stage runs from the analysis window's row
+parity (``u_analysis_buffer/parity_copies.copy[9].parity``) into the first
+stage of scorer lane 1 (``terms.column[1].level_s1[0][12]``), the same
+path that bound the earlier layouts. Its launch register is clocked at
+339.8 ps and its capture register at 270.7 ps at SS, so the tree's skew
+costs it 49.7 ps after 19.4 ps of reconvergence credit. The tree was balanced on placement estimates
+to 60.6 ps of skew, and the routed tree reads 75.0 ps.
+
+The sign-off command on the base revision (20:06 to 20:43)::
+
+   SIGNOFF FAIL knot_msr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        50 of 54 items passed, 871 s
+        fail setup/func/SS: -0.010972 ns (at least 0), u_analysis_buffer/center[0][56]$_DFFE_PP_/QN to u_scorer1/terms.column[1].level_s1[0][12]$_DFF_P_/D; 1 of 26081 endpoints miss, by 0.01097 ns in all
+        fail hold/func/FF: -0.003203 ns (at least 0), scan_in[4] to u_repair_buffer/right[2][18]$_DFFE_PP_/SI; 1 of 26071 endpoints miss, by 0.003203 ns in all
+
+with the same hold miss in ``shift`` and ``capture``. Every other item
+passed: bench 16 of 16 items (the new interlock cases included), gatesim
+24 of 24, equivalence, ``rtl``, DRC, LVS, routing (0 violations),
+electrical, clocks (pin slew 40.0 ps at TT, port register skew 36.0 ps)
+and drop (1.28%, 9.0 mV). Power read 150.7 mW and the design 100,275
+synthesized and 102,290 placed cells.
+
+Own checks: ``scan_sim`` 20 of 20 chains, ``xsim``, ``label_loop``
+(+265.6 ps), ``vt_share`` (20.0% SLVT) and ``floorplan_final`` (60 of 60)
+passed. ``clock_report`` passed insertion (``clk`` 339.7 ps at SS, 246.0
+ps at FF; ``ring_clk`` 258.6 and 160.3 ps) and skew (``clk`` 75.0 and
+62.8 ps, ``ring_clk`` 17.7 and 22.2 ps) and failed the SRAM clock lead::
+
+   FAIL sram_clock_lead: at slow: largest lead 49.0 ps at u_repair_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -7.8 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+   FAIL sram_clock_lead: at fast: largest lead 42.6 ps at u_analysis_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -0.8 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+
+The five misses stand in ``signoff/pending``. ``make port_timing`` on the
+final database read +48.3 ps of setup from ``repair_valid`` and +147.4 ps
+to ``repair_ready`` at SS, and -0.1 ps of hold from ``scan_in[4]`` and
++39.1 ps to ``scan_out[11]`` at FF. The make target then went on to the
+ECO revision's synthesis and was stopped there. The ECO revision has not
+been built on this base, and ``make clock_wires`` has not run on a real
+pair of databases.
+
+
 Second clean-checkout run, with the first slew cure
 ---------------------------------------------------
 

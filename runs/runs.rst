@@ -50,6 +50,9 @@ Release clean, base         final      +9.3 ps     0           +7.6 ps     0    
 Release clean, ECO          final      +1.4 ps     0           +9.1 ps     0            0        slew 0.3479 ns, FAIL
 Second clean, first cure    final      -15.3 ps    -0.0 ns     +6.5 ps     0            0        slew 456.5 ps, stopped
 Second clean, second cure   final      +0.3 ps     0           +7.1 ps     0            0        base SIGNOFF PASS
+Third clean, tree           cts        0.0 ps      0           +10.0 ps    --           --       SS 283-343 ps, skew 61 ps
+Third clean, global         grt        0.0 ps      0           +14.9 ps    0            --       SS 287-366 ps, skew 78 ps
+Third clean, final          final      -11.0 ps    -0.01 ns    -3.2 ps     0            0        base SIGNOFF FAIL (slack)
 ==========================  =========  ==========  ==========  ==========  ===========  =======  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -94,3 +97,7 @@ in ``func``). The ``Release clean`` rows are the clean-checkout run of
 runs/release.rst, whose ``signoff run --record`` wrote
 runs/signoff_clean_checkout.csv; each revision failed data slew at one
 pin.
+
+The ``Third clean`` rows are the run of runs/release.rst with the
+corrected port permits (commit eae58ec); its final row is the sign-off
+command's, setup at SS and hold at FF in ``func``.

@@ -2,19 +2,19 @@ name,figure,value
 knot_msr,bench_band_cycles,8193
 knot_msr,bench_cycles,66075
 knot_msr,bench_repair_latency,525
-knot_msr,cell_area_um2,13717.9
+knot_msr,cell_area_um2,13619.5
 knot_msr,core_area_um2,80765.3
 knot_msr,die_area_um2,83307.6
 knot_msr,excepted_endpoints,6212
 knot_msr,exceptions,10
-knot_msr,hold_slack_ns,0.00749
+knot_msr,hold_slack_ns,-0.003203
 knot_msr,max_delays_ns,9.215
 knot_msr,period_ns,0.943
-knot_msr,power_mw,150.782
-knot_msr,setup_slack_ns,0.012772
-knot_msr,synth_cells,100047
-knot_msr,timed_endpoints,102075
-knot_msr,wire_length_um,724983
+knot_msr,power_mw,150.689
+knot_msr,setup_slack_ns,-0.010972
+knot_msr,synth_cells,100275
+knot_msr,timed_endpoints,102083
+knot_msr,wire_length_um,709299
 knot_msr_eco,bench_band_cycles,8193
 knot_msr_eco,bench_cycles,66075
 knot_msr_eco,bench_repair_latency,525

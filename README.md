@@ -12,80 +12,63 @@ stream and a serial register ring on its own clock.
 
 ![Routed layout, cells coloured by unit, macros grey](runs/final.png)
 
-## Release 1.0
+## Release 1.0 and the current layout
 
-Release 1.0 is commit bdc81b5, the scripts and pending list that the
-release run used (`runs/release.rst`). Later commits change records,
-this README, the script that writes the hand-off timing models and the
-`make ci` target, and also two flow stages: the ECO stage's slew repair
-(commits 929a910 and aa2c9bf) and the order in which the clock tree
-stage visits its taps (cef51c0). A build of the current flow is therefore
-not the released layout. Both revisions give SIGNOFF PASS with every project check
-passing:
+Release 1.0 is commit bdc81b5, a stepwise build in which both revisions
+gave SIGNOFF PASS with every project check (`runs/release.rst`). Its RTL
+has a defect that commits b68d697 and eae58ec correct: each input port
+took two beats past a closed interlock into its skid buffer, so the first
+two beats of a repair band offered as soon as the band rule allows left
+after 2,169 cycles against the 525 of the interface note, and the analysis
+port waited inside a row instead of before it (`runs/interlocks.rst`). No
+release holds the correction yet.
 
-    SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+The base revision with the corrected RTL was laid out from an empty clone
+of commit eae58ec by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+(15:09 UTC on 2026-12-25). The run stopped twice and was resumed in the
+same clone, from the stage that had failed: at the clock tree, where a
+macro reached no register within three cells (commit 477abe5 widens the
+search), and in the ECO stage, where keeping the clock nets' wires through
+its reroute broke 41 of them (commit 4918696 turns that off;
+`runs/clock_wires.rst`). The other commits pulled in between change the
+bench, its ECO runs, the Makefile's check and sign-off targets, documents
+and records, none of which a stage before sign-off reads. Result of the
+base revision:
 
-The base revision ships; the ECO revision (the diagonal rule, one new ring
-bit, clear at reset) is delivered beside it and awaits the image-quality
-team's approval. The release run did not start from an empty checkout: the
-base revision's routed database and ECO stage come from the ECO closure
-run (`runs/eco_closure.rst`, a clean clone of commit ac397ed to the routed
-database and the ECO stage of commit 7a86ea7, which later commits leave as
-they were), and the SLVT stage, the ECO revision's layout, both final
-reports and both sign-off runs followed in the same build with the scripts
-of commit dc81b42 (`runs/release.rst`).
+    SIGNOFF FAIL knot_msr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.010972 ns, u_analysis_buffer/center[0][56]$_DFFE_PP_/QN to u_scorer1/terms.column[1].level_s1[0][12]$_DFF_P_/D; 1 of 26081 endpoints miss
+    fail hold/func/FF: -0.003203 ns, scan_in[4] to u_repair_buffer/right[2][18]$_DFFE_PP_/SI; 1 of 26071 endpoints miss
+    (the same hold miss in shift and capture)
 
-A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from an empty
-checkout of commit 45d2082 (same scripts as bdc81b5 for every stage) built
-both revisions to GDS in six hours (15:07 to 21:05 UTC on 2026-12-24), ran
-both sign-offs and did not reproduce that result:
+Every other item passed, the bench with the new interlock cases, gatesim,
+equivalence, the `rtl` check, DRC, LVS, routing, clocks (pin slew 40.0
+ps at TT, port register skew 36.0 ps), electrical and drop (1.28%)
+included. Of the own checks, `scan_sim` (20 of 20 chains), `xsim`,
+`label_loop` (+265.6 ps), `vt_share` (20.0%) and `floorplan_final`
+passed, and `clock_report` failed on the SRAM clock lead: 49.0 ps ahead at
+SS against 40, and one band memory macro 7.8 ps behind its registers. The
+two sign-off misses are one endpoint each. The setup path runs from the
+analysis window into scorer lane 1 with 49.7 ps of clock skew against it,
+and the routed tree reads 75.0 ps of skew at SS where the tree stage
+balanced it to 60.6 ps on placement estimates (`runs/release.rst`, Third
+clean-checkout run). All five misses stand in `signoff/pending` with their
+causes.
 
-    SIGNOFF FAIL knot_msr (not signed off): 27 passed; failed: electrical; ...
-    SIGNOFF FAIL knot_msr_eco (not signed off): 28 passed; failed: electrical; ...
-
-Each fails one item, data slew at SS, at the same pin:
-`u_repair0/_08330_/A` reads 0.3481 ns (base) and 0.3479 ns (ECO) against
-0.32. Every other sign-off item and every own check passed on both,
-`frozen` and the ECO budget (98 of 200) included. After the ECO stage's
-full reroute a 120 um two-pin net on M2 carried twice its earlier
-capacitance (`runs/release.rst`, First clean-checkout run).
-
-A second `make signoff` from an empty checkout, of commit 929a910 with a
-first cure in the ECO stage (repair 20% under the slew limit, repeaters on
-nets over 100 um), was stopped at the base revision's sign-off: the cure
-itself had put a BUFx2 on the worst setup path (-31.8 ps after the
-reroute, -15.3 ps after the SLVT stage) and sized an XNOR2x2 to the
-weaker XNOR2x1 (456.5 ps at its load). Commit aa2c9bf keeps repeaters off
-nets under 100 ps of setup slack and sizes by drive strength. That ECO
-stage, run by its recipes on the same build's routed database, left no
-data load over 320 ps and +0.28 ps of setup on the flow's extraction, and
-the sign-off command on the base revision's final database gave:
-
-    SIGNOFF PASS knot_msr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-with setup +0.28 ps at SS, hold +11.3 ps at SS and +7.2 ps at FF, clock
-pin slew 54.1 ps at TT (limit 60), port register skew 30.1 ps, drop
-1.53%, 150.8 mW and 103,910 cells, 0 router and DRC violations.
-
-That is not a clean-checkout run: the ECO revision was not built on it,
-the own checks were not run, and no `make signoff` of the current flow
-has been run from an empty checkout (`runs/release.rst`, Second
-clean-checkout run). Release 1.0 therefore stands on the stepwise build.
+The ECO revision has not been laid out on this base yet. Its column in the
+table below is still release 1.0's, on the RTL before the correction.
 
 ## Targets and results
 
-The RTL is frozen at commit e692635. Since then `rtl/` has changed only by
-one assertion in the grower (commit 0734563), and later work went into the
-flow, the constraints and the checks. The outline is the one fixed at the
-freeze (`doc/plan.rst`, Floorplan). Every figure below is from the release
-run's `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` (`runs/release.rst`,
-`runs/signoff.csv`) unless the row names another run. The layout picture
-is of the ECO closure run's final database, whose cells and wires the base
-revision's signed database keeps (the release run changed only the
-threshold voltage of 13 cells).
+The RTL was frozen at commit e692635. Since then `rtl/` has changed by one
+assertion in the grower (commit 0734563) and by the port permits of
+commits b68d697 and eae58ec (`runs/interlocks.rst`). The outline is the one
+fixed at the freeze (`doc/plan.rst`, Floorplan). The base revision's
+figures below are from the layout of commit eae58ec described above
+(`runs/release.rst`, Third clean-checkout run; `runs/signoff.csv`), and the
+ECO revision's from release 1.0, unless a row names another run. The
+layout picture is of the base revision's final database of that layout.
 
-| Target | Limit | Base revision | ECO revision | Run |
+| Target | Limit | Base revision, commit eae58ec | ECO revision, release 1.0 | Run |
 |---|---|---|---|---|
 | Band period at the output | at most 8,448 cycles | 8,193 | 8,193 | bench `workload` |
 | Repair latency | at most 525 cycles | 525 | 525 | bench `workload` |
@@ -94,28 +77,28 @@ threshold voltage of 13 cells).
 | Mutants caught, all modules | 26 of 30 | 29 of 30 | pass | `signoff` mutants |
 | Mutants caught, control logic | 14 of 20 | 20 of 20 | pass | `signoff` mutants |
 | RTL line and branch coverage | 90% | lines 100%, branches 99.7% | pass | `signoff` coverage |
-| Setup at SS, routed, `func` | 0 ps | +12.8 ps | +13.3 ps | `signoff` slack |
-| Setup in `shift`, `capture` at SS | 0 ps | +513.8 ps | +514.6 ps | `signoff` slack |
-| Hold, routed, every mode | 0 ps | +8.0 ps at SS, +7.5 ps at FF | +11.9 ps at SS, +9.3 ps at FF | `signoff` slack |
-| Label loop at SS, routed | one cycle at 943 ps, no added latency | +241.3 ps | +246.0 ps | `make label_loop` |
-| Clock insertion delay at SS, FF | at most 350 ps | `clk` 337.5, 235.7 ps; `ring_clk` 258.9, 157.0 ps | `clk` 337.8, 235.5 ps; `ring_clk` 258.0, 156.2 ps | `make clock_report` |
-| Clock skew at SS, FF | at most 80 ps | `clk` 62.1, 45.1 ps; `ring_clk` 22.7, 23.4 ps | `clk` 62.5, 45.0 ps; `ring_clk` 21.9, 22.5 ps | `make clock_report` |
-| SRAM clock offset | at most 40 ps ahead | 36.8 ps ahead at most | 37.0 ps ahead at most | `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 45.7 ps | 43.2 ps | `signoff` clocks |
-| Port register skew at SS | within 47.2 ps of the mean | 27.3 ps | 27.5 ps | `signoff` clocks |
-| Data slew | 0.32 ns | pass (worst 318.8 ps by the flow's reading) | pass | `signoff` electrical |
+| Setup at SS, routed, `func` | 0 ps | **-11.0 ps**, 1 of 26,081 endpoints | +13.3 ps | `signoff` slack |
+| Setup in `shift`, `capture` at SS | 0 ps | +539.9 ps | +514.6 ps | `signoff` slack |
+| Hold, routed, every mode | 0 ps | +8.7 ps at SS, **-3.2 ps** at FF (one scan input) | +11.9 ps at SS, +9.3 ps at FF | `signoff` slack |
+| Label loop at SS, routed | one cycle at 943 ps, no added latency | +265.6 ps | +246.0 ps | `make label_loop` |
+| Clock insertion delay at SS, FF | at most 350 ps | `clk` 339.7, 246.0 ps; `ring_clk` 258.6, 160.3 ps | `clk` 337.8, 235.5 ps; `ring_clk` 258.0, 156.2 ps | `make clock_report` |
+| Clock skew at SS, FF | at most 80 ps | `clk` 75.0, 62.8 ps; `ring_clk` 17.7, 22.2 ps | `clk` 62.5, 45.0 ps; `ring_clk` 21.9, 22.5 ps | `make clock_report` |
+| SRAM clock offset | at most 40 ps ahead | **49.0 ps ahead** at SS, 42.6 ps at FF, and one macro 7.8 ps behind | 37.0 ps ahead at most | `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 40.0 ps | 43.2 ps | `signoff` clocks |
+| Port register skew at SS | within 47.2 ps of the mean | 36.0 ps | 27.5 ps | `signoff` clocks |
+| Data slew | 0.32 ns | pass (0 data loads over 320 ps by the flow's reading) | pass | `signoff` electrical |
 | Final netlist against the RTL | pass | pass | pass (patched RTL) | `signoff` rtl |
 | ECO cells added or moved | at most 200 | | 102 added, 0 moved (28 removed) | `signoff` goals, `make eco_count` |
 | Frozen base layout | ports, pins, outline, clock tree, M8 and M9 | | pass | `signoff` frozen |
 | Die area | at most 83,310 um2 | 83,308 um2 (363.85 x 228.96 um) | same | `signoff` goals |
-| Utilization at the floorplan | 52% | 51.4% (52.2% routed) | 52.2% routed | floorplan check, `signoff` placement |
+| Utilization | 52% at the floorplan | 52.1% routed | 52.2% routed | `signoff` placement |
 | Aspect ratio | near 1.6:1 | 359.53 x 224.64 um core, 1.600:1 | same | floorplan check |
-| Synthesized cells | about 50,000 (limit 150,000) | 100,047; 103,585 placed | 99,699; 103,659 placed | `signoff` size (`runs/cell_count.rst`) |
+| Synthesized cells | about 50,000 (limit 150,000) | 100,275; 102,290 placed | 99,699; 103,659 placed | `signoff` size |
 | Label table entries | 32 to 64 | 32 | 32 | |
-| Scan chains | 20 of at most 800 flops | 20 chains, 596 to 598 flops on `clk`, 391 on `ring_clk`; all shift on the final netlist | chain 19 392 flops; all shift | `make scan_sim` |
-| SLVT share | at most 28% of cells | 19.0% | 19.0% | `make vt_share` |
-| Static IR drop | 2.5% per rail | 1.58% (11.1 mV) | 1.58% (11.1 mV) | `signoff` ir |
-| Power on the workload | none set | 150.8 mW, 113.6 mW of it in the macros (estimate) | 150.8 mW | `signoff` power |
+| Scan chains | 20 of at most 800 flops | 20 chains; all shift on the final netlist | chain 19 392 flops; all shift | `make scan_sim` |
+| SLVT share | at most 28% of cells | 20.0% | 19.0% | `make vt_share` |
+| Static IR drop | 2.5% per rail | 1.28% (9.0 mV) | 1.58% (11.1 mV) | `signoff` ir |
+| Power on the workload | none set | 150.7 mW, 113.6 mW of it in the macros (estimate) | 150.8 mW | `signoff` power |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | same | `signoff` routing, drc, lvs |
 | Equivalence, crossings, structure, parasitics | pass | pass | pass | `signoff` equiv, crossings, structure, parasitics |
 
@@ -126,56 +109,52 @@ Closed:
   and the review table (`doc/design_review.rst`);
 - the bit-exact reference model (`model/knot_model.py`) and its generated
   test cases (`tests/cases`, made by `tests/gen_cases.py`);
-- the full RTL, frozen, with the self-checking testbench passing on the RTL
-  and on both netlists, mutants and coverage above their bars (both in CI),
-  and no control output unknown after the resets in a four-state
-  simulation;
+- the full RTL, with the self-checking testbench passing on the RTL,
+  mutants and coverage above their bars (both in CI), and no control
+  output unknown after the resets in a four-state simulation;
+- input ports that hold ready low before a row or band that waits for an
+  interlock, with bench cases that fail on the RTL before the correction
+  (`runs/interlocks.rst`), and reset tests with ring accesses at the
+  earliest edges that the interface note allows;
 - constraints for `func`, `shift` and `capture`, with every clock-domain
   crossing listed by scheme, and `scan_en` timed to every scan-enable pin
-  in the test modes;
+  in the test modes. The constraint check lets no `check_setup` warning
+  pass in any mode, and CI sees it fail in every mode on an unconstrained
+  endpoint;
 - 20 scan chains stitched by location, each scan input buffered at its
   port, `scan_en` built as a fanout tree, every chain flushed by the shift
   simulation on the final netlist;
-- the clock tree by lane, which meets insertion, skew and SRAM offset on
-  the routed, extracted database, with every name that the flow makes
-  checked against instances and nets (`make names_test`);
+- the clock tree by lane, with every name that the flow makes checked
+  against instances and nets (`make names_test`), visiting its taps by
+  name so that a build repeats it;
 - the synthesis that keeps the RTL's register names, so that the final
   netlist passes the `rtl` check;
 - the post-route ECO stage (`make eco`), which repairs clock leaves,
   slew, setup and hold on the routed database and routes every net again,
-  and the SLVT stage after it, which takes the last setup misses on the
-  routed wires and moves the loads of a net near the slew limit to the
-  threshold voltage with the least input capacitance. The GDS of an ECO
-  database had lost 12 M2 shapes because the stage wrote its database
-  after an extraction, which reorders every wire; it now writes ahead of
-  it (`runs/eco.rst`, Cause of the GDS fault);
-- SIGNOFF PASS of the base revision with every own check, and so an empty
-  `signoff/pending`;
-- the ECO revision: specification, model, cases, RTL patch, review,
-  synthesis, layout on the signed base with a full reroute (102 cells
-  added, 0 moved, against 200), SIGNOFF PASS with every own check
-  (`runs/release.rst`);
-- the hand-off views of both revisions (`make views`, `make views_eco`;
-  `runs/views.rst`, `doc/integration.rst`). Each timing model is checked
-  against the session that wrote it; the first release models had
-  clock-to-output arcs 12 to 45 ps too long, because a latency report
-  came ahead of the write (`runs/views.rst`, Model check).
+  and the SLVT stage after it (`runs/eco.rst`);
+- `make signoff`, which fails when either revision fails or does not
+  build;
+- release 1.0 (commit bdc81b5): SIGNOFF PASS of both revisions with every
+  own check, the ECO revision's layout on the signed base (102 cells added,
+  0 moved, against 200) and the hand-off views of both (`runs/release.rst`,
+  `runs/views.rst`).
 
 Open:
-- no `make signoff` from an empty checkout has signed off the ECO
-  revision. The first (commit 45d2082) missed data slew at one pin on both
-  revisions; the second (commit 929a910) was stopped when its slew cure
-  cost setup and slew elsewhere. The corrected cure (commit aa2c9bf) has
-  been run only as the ECO stage of that second build, whose base
-  revision then gave SIGNOFF PASS with +0.28 ps of setup at SS. A whole
-  clean-checkout run takes about seven hours (`runs/release.rst`);
-- the clock tree stage is repeatable since commit cef51c0 (taps visited by
-  name, not by Tcl handle); no build past the tree has used that order;
-- setup margins are thin: the base revision of the corrected ECO stage
-  holds by 0.28 ps at SS, and its clock pin slew reads 54.1 ps against 60;
-  in the stepwise build the base revision's data slew passes by 1.2 ps at
-  its worst pin, and the ECO revision of the clean-checkout run kept
-  +1.4 ps of setup at SS;
+- the base revision of the corrected RTL misses sign-off by one setup
+  endpoint (-11.0 ps at SS) and one hold endpoint (-3.2 ps at FF, from
+  `scan_in[4]`), with no ECO applied to those two yet, and its own
+  `clock_report` by the SRAM clock lead (49.0 ps ahead at SS against 40,
+  one macro 7.8 ps behind). The routed tree's `clk` skew is 75.0 ps at SS
+  against 80, where the tree stage balanced it to 60.6 ps on placement
+  estimates;
+- the ECO revision has not been laid out on the corrected RTL, and no
+  `make signoff` from an empty checkout has signed off both revisions;
+- the ECO revision's full reroute routes the clock tree anew, which the
+  requirements freeze. `make clock_wires` compares every clock net's wires
+  between the revisions and is expected to fail on it. Keeping the wires
+  through the reroute broke 41 clock nets in the router
+  (`runs/clock_wires.rst`);
+- the hand-off views and the integration note's figures are release 1.0's;
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
