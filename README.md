@@ -213,9 +213,9 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 
 CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
-`build/signoff/ci`) run beside the flow to global placement. On a clean
-clone of commit 271fdc7 on an otherwise idle machine, `.ci/run` passed in
-1,673 s (28 min), no faster than the serial target's 26 min of an earlier
-run: at four cores the mutants take about 10 minutes, and the flow's
-global placement stays the longest step. CI is still over its 20 minute
-aim.
+`build/signoff/ci`) run beside the flow to global placement, and the
+constraint check and its failure test follow the placement. On a clean
+clone of commit cfe8e61 with an empty HOME, `.ci/run` passed in 1,621 s
+(27 min) while a layout run used eight cores beside it. At four cores the
+mutants take about 12 minutes, and the flow's global placement stays the
+longest step. CI is over its 20 minute aim.
