@@ -4,14 +4,13 @@
 # along its guides, as in the base revision's ECO stage (flow/eco_route.tcl, knot_eco_route, whose
 # opening and legalization steps this follows).
 #
-# The router leaves special nets alone, so each held clock net is made special for the route: its
-# wire is detached from the net and kept aside, a special wire with the same segments and vias
-# stands in its place as an obstacle, and its guides are set aside. Its pins are disconnected for
-# the route, since the router stops in its access-point update (SIGSEGV in
-# dbITerm::setAccessPoint) on the pins of a special net. After the route the pins are connected
-# again, the special wire is removed and the kept wire is attached to the net unchanged. On a routed
-# gcd database the six clock nets came back with the same loads, wires and vias (make clock_wires)
-# after a full reroute of the other 425 nets with 0 violations (runs/clock_wires.rst).
+# The router neither rips up nor reroutes a net whose wire is FIXED, and it checks every spacing
+# rule between such a wire and the wires that it lays beside it, as between two routed nets. Each
+# held clock net keeps its pins and guides; its wire is detached from the net and kept aside, and a
+# FIXED copy read back from DEF stands in its place for the route. After the route each stand-in
+# is compared with the kept wire and removed, and the kept wire is attached to the net unchanged.
+# A held net made special instead (an obstacle) left the router blind to corner spacing and
+# end-of-line rules against it.
 
 # Segments and vias of a routed wire: {seg layer x1 y1 x2 y2} or {via via x y}.
 proc knot_wire_shapes {wire} {
@@ -35,47 +34,77 @@ proc knot_wire_shapes {wire} {
   return $shapes
 }
 
-# Holds one routed net: returns what knot_give_back needs.
-proc knot_hold_net {net} {
-  set wire [$net getWire]
-  set shapes [knot_wire_shapes $wire]
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isConnectedToTerm]]
+# FIXED stand-ins for the held nets: their wires are written to DEF as FIXED, the wires are
+# detached and kept, and the DEF is read back, so each net gets a FIXED copy of its wire.
+# Returns what knot_unfix_nets needs.
+proc knot_fix_nets {nets dir} {
+  set block [ord::get_db_block]
+  foreach net $nets { $net setWireType FIXED }
+  set all $dir/held_all.def
+  write_def $all
+  foreach net $nets { $net setWireType ROUTED }
+  # The NETS section's FIXED wires, without their connections and properties.
+  set in [open $all r]
+  set body {}
+  set count 0
+  set section ""
+  set name ""
+  set routing 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS } $line]} { set section nets; continue }
+    if {[regexp {^END NETS} $line]} { set section ""; continue }
+    if {$section ne "nets"} continue
+    if {[regexp {^\s*- (\S+)} $line -> net_name]} { set name $net_name; set routing 0 }
+    if {[regexp {^\s*\+ ROUTED } $line]} { set routing 0 }
+    if {[regexp {^\s*\+ FIXED } $line]} { set routing 1; incr count; lappend body "- $name" }
+    if {!$routing} continue
+    if {[regexp {^\s*\+ (USE|NONDEFAULTRULE|SOURCE|WEIGHT|PROPERTY|SHIELDNET|PATTERN)} $line]} {
+      utl::error FLW 946 "net $name: $line after its FIXED wire in $all"
+    }
+    lappend body $line
+    if {[regexp {;\s*$} $line]} { set routing 0 }
   }
-  $net clearGuides
-  $wire detach
-  set terms [$net getITerms]
-  foreach term $terms { $term disconnect }
-  $net setSpecial
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "seg"} {
-      lassign $shape kind layer x1 y1 x2 y2
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-    } else {
-      lassign $shape kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
+  close $in
+  file delete $all
+  if {$count != [llength $nets]} { utl::error FLW 944 "[llength $nets] clock nets written as FIXED, $count read from $all" }
+  set out [open $dir/held.def w]
+  puts $out "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
+  puts $out "DESIGN [$block getName] ;\nUNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;"
+  puts $out "NETS $count ;\n[join $body \n]\nEND NETS\nEND DESIGN"
+  close $out
+
+  set kept {}
+  foreach net $nets {
+    set wire [$net getWire]
+    dict set kept [$net getName] [list $wire [knot_wire_shapes $wire]]
+    $wire detach
+  }
+  read_def -floorplan_initialize $dir/held.def
+  set differ {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [knot_wire_shapes $wire] ne [lindex [dict get $kept [$net getName]] 1]} {
+      lappend differ [$net getName]
     }
   }
-  return [list $wire $terms $guides [llength $shapes]]
+  if {[llength $differ]} { utl::error FLW 945 "[llength $differ] FIXED stand-ins differ from their wires: $differ" }
+  return $kept
 }
 
-proc knot_give_back {net held} {
-  lassign $held wire terms guides count
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-  foreach term $terms { $term connect $net }
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 940 "held net [$net getName] was given a wire by the router"
+# Gives each held net its kept wire again; returns the nets whose stand-in the router changed.
+proc knot_unfix_nets {kept} {
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name entry} $kept {
+    lassign $entry wire shapes
+    set net [$block findNet $name]
+    set stand_in [$net getWire]
+    if {$stand_in eq "NULL" || [knot_wire_shapes $stand_in] ne $shapes} { lappend moved $name }
+    if {$stand_in ne "NULL"} { odb::dbWire_destroy $stand_in }
+    $wire attach $net
+    $net setWireType ROUTED
   }
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested on_term
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    if {$on_term} { $restored setIsConnectedToTerm 1 }
-  }
+  return $moved
 }
 
 proc knot_eco_route_held {name} {
@@ -128,7 +157,7 @@ proc knot_eco_route_held {name} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
 
   # Held clock nets
-  set held {}
+  set held_nets {}
   set clock_dirty {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
@@ -136,14 +165,15 @@ proc knot_eco_route_held {name} {
       lappend clock_dirty [$net getName]
       continue
     }
-    dict set held [$net getName] [knot_hold_net $net]
+    lappend held_nets $net
   }
-  utl::info FLW 941 "$name: [dict size $held] clock nets held with their wires, [llength $clock_dirty] routed again: $clock_dirty"
+  set held [knot_fix_nets $held_nets $::env(RESULTS_DIR)]
+  utl::info FLW 941 "$name: [dict size $held] clock nets held with FIXED copies of their wires, [llength $clock_dirty] routed again: $clock_dirty"
 
   # Every other net is routed again along its guides.
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held [$net getName]]} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
@@ -160,16 +190,10 @@ proc knot_eco_route_held {name} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1 {*}$route_args
 
-  dict for {net_name entry} $held {
-    knot_give_back [$block findNet $net_name] $entry
-  }
-  set moved 0
-  dict for {net_name entry} $held {
-    if {[llength [knot_wire_shapes [[$block findNet $net_name] getWire]]] != [lindex $entry 3]} { incr moved }
-  }
-  utl::info FLW 942 "$name: [dict size $held] held clock nets given back their wires, $moved with another shape count"
-  if {$moved > 0} {
-    utl::error FLW 943 "$name: $moved held clock nets came back with other wires"
+  set moved [knot_unfix_nets $held]
+  utl::info FLW 942 "$name: [dict size $held] held clock nets given back their wires, [llength $moved] changed by the router"
+  if {[llength $moved] > 0} {
+    utl::error FLW 943 "$name: the router changed the FIXED wires of [llength $moved] held clock nets: $moved"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
 
