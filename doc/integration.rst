@@ -154,8 +154,8 @@ gave it. ``make signoff`` gives them for both revisions.
 
 Both columns are the current layout of the corrected RTL
 (``runs/release.rst``, Third clean-checkout run, resumed): the base
-revision signed off, and the ECO revision with every sign-off item but DRC
-passing. ``make port_timing`` picks another register at the mean arrival
+revision signed off, and the ECO revision with every sign-off item but
+routing and DRC passing. ``make port_timing`` picks another register at the mean arrival
 for the port budgets than the sign-off run does, so its input hold figure
 at ``scan_in[4]`` differs from the sign-off run's (``runs/clock_stage.rst``).
 The port rows of both columns come from ``make port_timing``

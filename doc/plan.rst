@@ -544,6 +544,9 @@ west and east strips, the pin channels and the middle.
   meant to run.
 * Early branches and taps are padded with LVT buffers (BUFx2) at their
   inputs until their leaves meet the latest tap at SS.
+* After routing, the clock stage (``flow/eco_clock.tcl``) moves the two
+  SRAM branch buffers of the line buffers and one leaf to RVT and one pad
+  to SLVT.
 
 The SRAM clock pins are taken off the tree before it is built. Each group
 of up to four macros of a branch gets an SRAM branch buffer (SLVT BUFx16f)
@@ -557,7 +560,7 @@ Target at SS              Limit
 ========================  ==========
 Insertion, pin to sink    350 ps
 Skew, every sink          80 ps
-SRAM lead                 0 to 40 ps
+SRAM lead                 at most 40 ps
 ========================  ==========
 
 Skew counts every sink of a clock, macro pins included, at every corner.

@@ -107,7 +107,7 @@ database.
 | Label loop at SS, routed | one cycle at 943 ps, no added latency | +265.6 ps | +265.5 ps | `make label_loop` |
 | Clock insertion delay at SS, FF | at most 350 ps | `clk` 339.7, 246.0 ps; `ring_clk` 258.6, 160.3 ps | `clk` 337.4, 244.1 ps; `ring_clk` 258.6, 160.2 ps | `make clock_report` |
 | Clock skew at SS, FF | at most 80 ps | `clk` 63.5, 60.4 ps; `ring_clk` 17.7, 22.2 ps | `clk` 60.8, 57.9 ps; `ring_clk` 17.4, 22.0 ps | `make clock_report` |
-| SRAM clock offset | at most 40 ps ahead | 39.3 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | 38.4 ps ahead at SS, 35.7 ps at FF; one macro 9.5 ps behind | `make clock_report` |
+| SRAM clock lead | at most 40 ps | 39.3 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | 38.4 ps ahead at SS, 35.7 ps at FF; one macro 9.5 ps behind | `make clock_report` |
 | Clock pin slew at TT | at most 60 ps | 40.0 ps | 39.3 ps | `signoff` clocks |
 | Port register skew at SS | within 47.2 ps of the mean | 36.0 ps | 34.7 ps | `signoff` clocks |
 | Data slew | 0.32 ns | pass | pass (311.8 ps at the worst net by the flow's reading) | `signoff` electrical |
