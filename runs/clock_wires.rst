@@ -71,7 +71,8 @@ place, its guides are set aside and its pins are disconnected. Every other
 net is routed again along its guides. After the route the pins are
 connected again, the special wire is removed and the kept wire is
 attached to the net unchanged, with its guides. The ECO revision's layout
-uses it by default (``ECO_DIAGONAL_HOLD_CLOCK=1``).
+used it from commit 37f89f0 (``ECO_DIAGONAL_HOLD_CLOCK=1``) until the
+FIXED wires below took its place.
 
 With the pins left connected, the router stopped with a segmentation fault
 in its access-point update (``dbITerm::setAccessPoint``), on the pins of
@@ -118,3 +119,40 @@ as obstacles but did not hold the new wires to the corner-spacing and
 end-of-line rules against them. Not tried yet: a keep-out around the held
 shapes during the route, or a repair route of the marked signal nets
 with the clock nets given back and left alone.
+
+Holding the tree as FIXED wires
+-------------------------------
+
+The router takes a net whose wire is FIXED as a routed net that it may
+neither rip up nor reroute, and its design-rule engine checks the wires
+that it lays beside such a net as it checks any two routed nets.
+``flow/eco_route_held.tcl`` now writes the held clock nets to DEF with
+their wires marked FIXED, detaches each wire and keeps it, and reads the
+DEF back, so that each held net has a FIXED copy of its own wire, its pins
+and its guides for the route. It stops (FLW-0945) if a copy differs from
+the kept wire, shape for shape. After the route it compares each copy with
+the kept wire again, stops (FLW-0943) if the router changed any, removes
+the copies and attaches the kept wires unchanged.
+
+The same test on the routed ``gcd`` database (four threads)::
+
+   [INFO FLW-0941] test: 6 clock nets held with FIXED copies of their wires, 0 routed again:
+   [INFO FLW-0969] test: wires of 425 routed nets removed for a full reroute
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0942] test: 6 held clock nets given back their wires, 0 changed by the router
+   clock nets with the same loads, wires and vias: 6
+   CLOCK WIRES PASS
+
+The router's own check (``drt::check_drc`` on the whole die, guides
+removed, four threads) read the three databases as follows:
+
+============================================  =======  ==============================================
+Database                                      Markers  Of which between a clock and a signal net
+============================================  =======  ==============================================
+Routed ``gcd`` before the test                5        0 (one corner spacing between two signal
+                                                       nets, four on one signal net's own shapes)
+After the route with special wires            11       1 (corner spacing, ``_218_`` and
+                                                       ``clknet_2_3__leaf_clk``)
+After the route with FIXED wires              4        0 (all on one signal net's own shapes)
+============================================  =======  ==============================================
+
