@@ -30,8 +30,9 @@ file delete $written
 write_timing_model -library_name knot_msr_$corner -cell_name knot_msr $written
 
 # The model's clock-to-output arcs of out_valid must equal the session's arrivals at the same load.
+# The check reads the parasitics again, so the latency report below comes from a fresh delay calculation.
 source [file join [file dirname [info script]] model_check.tcl]
-check_model $written out_valid clk 1.0
+check_model $written out_valid clk 1.0 $::env(SPEF)
 file rename -force $written $::env(LIBERTY)
 
 foreach clock {clk ring_clk} {
