@@ -24,11 +24,11 @@ knot_msr_eco,die_area_um2,83307.6
 knot_msr_eco,eco_cells_added_or_moved,177
 knot_msr_eco,excepted_endpoints,6296
 knot_msr_eco,exceptions,10
-knot_msr_eco,hold_slack_ns,0.008517
+knot_msr_eco,hold_slack_ns,0.007831
 knot_msr_eco,max_delays_ns,9.215
 knot_msr_eco,period_ns,0.943
-knot_msr_eco,power_mw,150.641
-knot_msr_eco,setup_slack_ns,0.008859
+knot_msr_eco,power_mw,150.656
+knot_msr_eco,setup_slack_ns,0.00455
 knot_msr_eco,synth_cells,99993
 knot_msr_eco,timed_endpoints,102091
-knot_msr_eco,wire_length_um,710656
+knot_msr_eco,wire_length_um,709147
