@@ -106,43 +106,43 @@ gave it. ``make signoff`` gives them for both revisions.
    * - ``clk`` insertion at SS
      - 350 ps
      - 339.7 ps (``make clock_report``)
-     - 337.4 ps (``make clock_report``)
+     - 339.3 ps (``make clock_report``)
    * - ``clk`` insertion at FF
      - 350 ps
      - 246.0 ps (``make clock_report``)
-     - 244.1 ps (``make clock_report``)
+     - 245.6 ps (``make clock_report``)
    * - ``ring_clk`` insertion at SS
      - 350 ps
      - 258.6 ps (``make clock_report``)
-     - 258.6 ps (``make clock_report``)
+     - 257.2 ps (``make clock_report``)
    * - ``ring_clk`` insertion at FF
      - 350 ps
      - 160.3 ps (``make clock_report``)
-     - 160.2 ps (``make clock_report``)
-   * - Port register skew at SS
+     - 159.3 ps (``make clock_report``)
+   * - Port register skew of ``clk`` in ``func`` at SS
      - 47.2 ps from the mean
-     - 36.0 ps (``signoff`` clocks)
-     - 34.7 ps (``signoff`` clocks)
-   * - Port register skew at FF
+     - 29.7 ps (``signoff`` clocks)
+     - 28.5 ps (``signoff`` clocks)
+   * - Port register skew of ``clk`` in ``func`` at FF
      - 47.2 ps from the mean
-     - not reported (``signoff`` clocks gives SS)
-     - not reported (``signoff`` clocks gives SS)
+     - 22.6 ps (``signoff`` clocks)
+     - 21.6 ps (``signoff`` clocks)
    * - Worst setup slack from input ports, ``clk`` at SS
      - 0 ps, with 380 ps input delay
      - +48.3 ps, ``repair_valid`` (``make port_timing``)
-     - +44.9 ps, ``repair_valid`` (``make port_timing``)
+     - +47.8 ps, ``repair_valid`` (``make port_timing``)
    * - Worst setup slack to output ports, ``clk`` at SS
      - 0 ps, with 470 ps output delay
      - +147.4 ps, ``repair_ready`` (``make port_timing``)
-     - +147.0 ps, ``repair_ready`` (``make port_timing``)
+     - +146.8 ps, ``repair_ready`` (``make port_timing``)
    * - Worst hold slack from input ports at FF
      - 0 ps
      - +0.3 ps, ``scan_in[4]`` (``make port_timing``); +1.75 ps in the sign-off run
-     - +8.3 ps, ``repair_data[72]`` (``make port_timing``)
+     - +8.0 ps, ``repair_data[100]`` (``make port_timing``)
    * - Worst hold slack to output ports at FF
      - 0 ps
      - +43.7 ps, ``scan_out[11]`` (``make port_timing``)
-     - +44.1 ps, ``scan_out[11]`` (``make port_timing``)
+     - +44.7 ps, ``scan_out[11]`` (``make port_timing``)
    * - Static IR drop, worst rail
      - 2.5%
      - 1.28%, 9.0 mV (``signoff`` ir)
@@ -154,8 +154,8 @@ gave it. ``make signoff`` gives them for both revisions.
 
 Both columns are the current layout of the corrected RTL
 (``runs/release.rst``, Third clean-checkout run, resumed): the base
-revision signed off, and the ECO revision with every sign-off item but
-routing and DRC passing. ``make port_timing`` picks another register at the mean arrival
+revision and the ECO revision laid out on it, both signed off; the ECO
+revision misses the plan's SRAM lead by 0.4 ps (``runs/release.rst``). ``make port_timing`` picks another register at the mean arrival
 for the port budgets than the sign-off run does, so its input hold figure
 at ``scan_in[4]`` differs from the sign-off run's (``runs/clock_stage.rst``).
 The port rows of both columns come from ``make port_timing``
@@ -201,34 +201,36 @@ session's own arrivals, by 22 to 45 ps at slow and 12 to 39 ps at fast on
 the release databases, which at the fast corner would hide hold misses at
 the chip level; the hand-off models of release 1.0 were first written that
 way (``runs/views.rst``, Model check). Each session now checks the
-model's ``clk`` to ``out_valid`` arcs, rising and falling, at the table's
-first load against its own arrival at the port with that load, within
+model's ``clk`` to ``out_valid`` arcs, rising and falling, at the first
+load of the table above the port's pin capacitance, against its own
+arrival at the port with the rest of that load outside the block, within
 1 ps, and leaves no model where they differ (``flow/model_check.tcl``).
+The pin capacitance of an output port in the models is the wire of the
+block's port net (1.80 fF at ``out_valid`` in the base revision), which
+the chip's timing adds to the load it gives the port, so a table's load
+index is the whole load on the port's driver.
 
-Rising-edge figures of the models of both revisions of release 1.0,
-written from its release run's final databases and sign-off extraction.
-``make views`` on the current base revision stopped at the model check:
-the slow model's ``clk`` to ``out_valid`` rise read 453.31 ps against the
-session's 454.40 ps, 1.09 ps apart against the check's 1 ps, and no model
-was kept. The current layout has no hand-off views yet.
+Rising-edge figures of the models of both revisions of the current layout,
+written from their final databases and sign-off extraction
+(``runs/views.rst``, Views of the current layout):
 
 =========================================  ====================  ====================
 Arc                                        Base, slow / fast     ECO, slow / fast
 =========================================  ====================  ====================
-``clk`` clock tree path, min               257.9 / 181.0 ps      257.9 / 181.0 ps
-``clk`` clock tree path, max               331.4 / 233.5 ps      331.7 / 233.6 ps
-``ring_clk`` clock tree path, min          167.7 / 109.2 ps      167.7 / 109.2 ps
-``ring_clk`` clock tree path, max          202.4 / 138.3 ps      201.3 / 137.3 ps
-``clk`` to ``out_valid``, 1.44 fF          451.6 / 281.1 ps      452.6 / 281.5 ps
+``clk`` clock tree path, min               255.9 / 175.1 ps      257.1 / 176.1 ps
+``clk`` clock tree path, max               332.3 / 243.6 ps      332.0 / 243.3 ps
+``ring_clk`` clock tree path, min          179.0 / 114.3 ps      179.1 / 114.3 ps
+``ring_clk`` clock tree path, max          208.2 / 143.1 ps      206.8 / 142.1 ps
+``clk`` to ``out_valid``, 2.88 fF in all   457.6 / 285.0 ps      456.4 / 284.2 ps
 =========================================  ====================  ====================
 
-The earliest ``clk`` sink is the clock pin of an SRAM
-(``u_band_memory/g_set[0].g_macro[2]``) and the latest a register of the
-analysis buffer (``u_analysis_buffer/center[0][102]``). These clock tree
-paths are nominal and start from an ideal edge at the port; ``make
-clock_report`` gives 337.5 ps at SS for the same latest sink, as the mean
-of its early and late arrivals with the constraints' BUFx2 driver on the
-clock port.
+The earliest ``clk`` sink of these paths is a register of the first
+repair lane (``u_repair0/comp_s4[0][14]``) and the latest a register of
+the second scorer lane (``u_scorer1/terms.column[1].level_s1[0][7]``).
+These clock tree paths are nominal and start from an ideal edge at the
+port; ``make clock_report`` gives 339.7 ps at SS for the same latest sink
+in the base revision, with the constraints' derates and the BUFx2 driver
+on the clock port.
 
 The SRAM Liberty exists only at the typical corner, and both models read
 it. Every arc that passes through an SRAM, and every figure built on those

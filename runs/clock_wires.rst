@@ -156,3 +156,35 @@ After the route with special wires            11       1 (corner spacing, ``_218
 After the route with FIXED wires              4        0 (all on one signal net's own shapes)
 ============================================  =======  ==============================================
 
+
+The ECO revision was laid out again with the FIXED wires on the same base
+(``runs/release.rst``, the ECO revision with FIXED clock wires)::
+
+   [INFO FLW-0941] diagonal: 853 clock nets held with FIXED copies of their wires, 1 routed again: {clknet_leaf_7_u_ring\/settings_clock}
+   [INFO FLW-0969] diagonal: wires of 103732 routed nets removed for a full reroute
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0942] diagonal: 853 held clock nets given back their wires, 0 changed by the router
+
+The router took 65.9 min (its first iteration at 28,058 violations). Before
+the sign-off run, ``drt::check_drc`` (four threads, guides removed) on one
+window of 20 x 60 um (80 to 100 um by 20 to 80 um, where the special-wire
+route had many markers) read the two routed databases as follows:
+
+==========================  =======  ==================  ============================
+Route                       Markers  Between two nets    Of which with a clock net
+==========================  =======  ==================  ============================
+Clock nets as special wires 46       15                  12
+Clock nets as FIXED wires   17       3                   0
+==========================  =======  ==================  ============================
+
+The rest are on one net's own shapes or between two signal nets, in both.
+The sign-off command's routing check keeps fewer markers than its raw
+tile reports hold (on the signed base revision, 193 raw markers in its
+tile reports and none in its list); how it selects them was not read. On
+the FIXED-wire route it passed (6 of 6 items, 0 markers) and DRC passed (0 judged
+markers); ``make clock_wires`` on the two final databases::
+
+   clock nets: 854 in the base, 854 in the ECO revision, 594 cells new in the ECO revision
+   clock nets with the same loads, wires and vias: 853
+   rerouted branch: clknet_leaf_7_u_ring\/settings_clock: new load u_ring\/settings\[383\]$_SDFF_PP0_
+   CLOCK WIRES PASS

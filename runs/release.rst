@@ -1,6 +1,82 @@
 Release runs
 ============
 
+Third clean-checkout run, resumed: the ECO revision with FIXED clock wires
+--------------------------------------------------------------------------
+
+In the same clone, after commit 6a98b42 (``flow/eco_route_held.tcl``
+holds each clock net with a FIXED copy of its wire, ``runs/clock_wires.rst``),
+the ECO revision's layout database and final database of the run below
+were moved aside and ``make build/flow/results/asap7/knot_msr/eco/6_final.gds
+NUM_CORES=8`` laid the revision out again from the base's ``5_6_clock.odb``
+(04:00 to 05:29 UTC on 2026-12-26); no base stage ran. Commit 26564ab (the
+emptied pending list) was pulled before ``make signoff_eco NUM_CORES=8
+SIGNOFF_FLAGS=--record`` started (05:29). The layout::
+
+   [INFO FLW-0983] patch: 94 gates and 1 register added, 16 register inputs rewired
+   [INFO FLW-0989] 30 dead gates swept
+   [INFO RSZ-0032] Inserted 82 hold buffers.
+   [INFO FLW-0960] diagonal: 178 cells added, resized or moved, 342 nets changed, 165 wires removed
+   [INFO FLW-0941] diagonal: 853 clock nets held with FIXED copies of their wires, 1 routed again: {clknet_leaf_7_u_ring\/settings_clock}
+   [INFO FLW-0969] diagonal: wires of 103732 routed nets removed for a full reroute
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0942] diagonal: 853 held clock nets given back their wires, 0 changed by the router
+   [INFO FLW-0950] diagonal slow: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 10.8 ps
+   [INFO FLW-0950] diagonal fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 7.8 ps
+   [INFO FLW-0937] drive: net net4300, driver u_labeler\/stage\[4\]\[10\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL, loads 353.8 -> 307.0 ps
+   [INFO FLW-0939] drive slow: setup 4.5 ps, hold 10.8 ps
+
+The router took 65.9 min at a peak of 37.6 GB; its first iteration ended
+at 28,058 violations (26,625 with the clock nets held as special wires).
+The SLVT stage's closing report read setup -533.3 ps at SS again, which
+the driver stage's fresh session of its database does not repeat
+(+4.5 ps); the cause was not read. The sign-off command::
+
+   SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       10 of 10 items passed, 297 s
+   PASS  slack        54 of 54 items passed, 1255 s
+   PASS  drc          3 of 3 items passed, 2314 s
+   PASS  routing      6 of 6 items passed, 2826 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+Setup +4.55 ps at SS in ``func`` (+540.8 ps in ``shift`` and
+``capture``), hold +10.8 ps at SS and +7.8 ps at FF in every mode, clock
+pin slew 39.7 ps at TT, port register skew 35.7 ps, drop 1.28% (9.0 mV),
+150.7 mW, 99,993 synthesized and 102,437 placed cells, 177 cells added or
+moved against 200, 0 router violations and 0 DRC markers outside the
+17 rules that stock blocks break too (107,997 markers there, not judged).
+
+Own checks on the sign-off run's extraction: ``scan_sim`` (20 chains;
+chain 19 with 392 flops on ``ring_clk``), ``xsim``, ``label_loop``
+(+274.0 ps), ``vt_share`` (20.0%), ``floorplan_final`` and
+``clock_wires`` pass::
+
+   clock nets: 854 in the base, 854 in the ECO revision, 594 cells new in the ECO revision
+   clock nets with the same loads, wires and vias: 853
+   rerouted branch: clknet_leaf_7_u_ring\/settings_clock: new load u_ring\/settings\[383\]$_SDFF_PP0_
+   CLOCK WIRES PASS
+
+``clock_report`` passes insertion and skew (``clk`` 339.3 and 245.6 ps,
+skew 63.9 and 59.1 ps at SS and FF; ``ring_clk`` 257.2 and 159.3 ps, skew
+16.2 and 21.2 ps) and fails the SRAM lead at SS::
+
+   FAIL sram_clock_lead: at slow: largest lead 40.4 ps at u_band_memory/g_set[2].g_macro[2].u_sram/u_macro, limit 40 ps (largest lag -12.3 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+   PASS sram_clock_lead: at fast: largest lead 36.2 ps at u_analysis_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -4.6 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+
+The base revision reads 39.3 ps at the same macro (macro 276.7 ps,
+registers at its pins 316.0 ps at SS); the ECO revision reads 275.5 and
+315.8 ps. Its clock tree is the base's, cell for cell and wire for wire,
+so the 1.2 ps by which the macro's clock comes earlier is the load of the
+signal wires routed again beside its clock path. The requirements set no
+SRAM lead and sign-off timing at the macro pins passes; the miss stands in
+``signoff/pending_eco``, and ``scripts/signoff_summary.py`` on the run
+gives SUMMARY OPEN. Moving the lead needs a clock cell of the base
+revision, and so a new layout and sign-off of both revisions.
+
+``make views_eco`` on these databases wrote all eleven views, and ``make
+views`` those of the base revision, both with the corrected model check
+(``runs/views.rst``, Views of the current layout).
+
 Third clean-checkout run, resumed with the clock stage and the ECO revision
 ---------------------------------------------------------------------------
 

@@ -214,3 +214,70 @@ These databases miss data slew at one pin (``runs/release.rst``), so
 their views are not for hand-off; the integration notes keep the views of
 the stepwise build.
 
+
+Views of the current layout
+---------------------------
+
+``make views NUM_CORES=8`` on the base revision of the current layout
+(``runs/release.rst``, Third clean-checkout run) first stopped at the
+model check: the slow model's ``clk`` to ``out_valid`` rise read 453.31 ps
+at 1.44 fF against the session's 454.40 ps. Probes in sessions of their
+own on the same database and SPEF found the cause in the check, not in
+the model:
+
+* After a port's delays have been found once, ``set_load`` on the port
+  changed the load that ``report_net`` shows but not the net's total
+  capacitance, 4.683 fF after a first ``set_load 2.88``, nor the arrival
+  (462.98 ps) for any later load from 0.72 to 2.88 fF. Reading the SPEF
+  again after each ``set_load`` gave the arrival of that load (2.523 fF
+  total at 0.72 fF outside, 3.243 fF at 1.44 fF).
+* The model gives ``out_valid`` a pin capacitance of 1.8034 fF, the
+  wire of the port's net, and its table's loads are the whole load on the
+  port's driver: the session's arrival with 1.44 fF outside (3.243 fF in
+  all, 458.90 ps) lies 0.3 ps from the model's table read at 3.243 fF,
+  and the session's stale 454.40 ps (1.80 fF in all) 0.01 ps from the
+  table read at 1.80 fF.
+
+So the old check compared the table at 1.44 fF with an arrival that the
+session had found for some earlier load; it passed before only where
+those happened to agree. ``flow/model_check.tcl`` now takes the first
+load of the table above the pin capacitance, sets the rest of it outside
+the block, reads the SPEF again and compares the arrival with that table
+entry. In a probe session of the base at slow the check passed on the
+written model and failed, and deleted the file, on a copy whose entry was
+5 ps later::
+
+   PASS model check: out_valid cell_rise at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 457.63 ps, session 457.83 ps
+   FAIL model check: out_valid cell_rise at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 462.63 ps, session 457.83 ps
+
+``make views NUM_CORES=8`` and ``make views_eco NUM_CORES=8`` then wrote
+all eleven views of each revision from its final database and sign-off
+extraction (the ECO revision's run of ``runs/release.rst``, with FIXED
+clock wires)::
+
+   base slow  PASS model check: out_valid cell_rise at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 457.63 ps, session 457.83 ps
+   base slow  PASS model check: out_valid cell_fall at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 457.36 ps, session 457.55 ps
+   base fast  PASS model check: out_valid cell_rise at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 284.97 ps, session 285.17 ps
+   base fast  PASS model check: out_valid cell_fall at 2.88000 fF (1.0766 fF outside, 1.8034 fF port wire): model 285.65 ps, session 285.84 ps
+   eco  slow  PASS model check: out_valid cell_rise at 2.88000 fF (1.1318 fF outside, 1.7482 fF port wire): model 456.44 ps, session 456.63 ps
+   eco  slow  PASS model check: out_valid cell_fall at 2.88000 fF (1.1318 fF outside, 1.7482 fF port wire): model 456.53 ps, session 456.70 ps
+   eco  fast  PASS model check: out_valid cell_rise at 2.88000 fF (1.1318 fF outside, 1.7482 fF port wire): model 284.15 ps, session 284.34 ps
+   eco  fast  PASS model check: out_valid cell_fall at 2.88000 fF (1.1318 fF outside, 1.7482 fF port wire): model 284.85 ps, session 285.03 ps
+
+Each model lies 0.17 to 0.20 ps under its session. The sessions'
+``report_clock_latency``, after the check (rising edge, nominal):
+
+================================  ===================  ===================
+Clock tree path, min to max       Base                 ECO revision
+================================  ===================  ===================
+``clk`` slow                      255.9 to 332.3 ps    257.1 to 332.0 ps
+``clk`` fast                      175.1 to 243.6 ps    176.1 to 243.3 ps
+``ring_clk`` slow                 179.0 to 208.2 ps    179.1 to 206.8 ps
+``ring_clk`` fast                 114.3 to 143.1 ps    114.3 to 142.1 ps
+================================  ===================  ===================
+
+The two revisions' clock wires are the same (``make clock_wires``); their
+clock paths differ by up to 1.4 ps through the signal wires beside them.
+The release 1.0 models above passed only the old check; whether their
+agreement of 0.04 ps came from such a stale arrival was not read, and
+those models were not written again.

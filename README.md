@@ -43,7 +43,11 @@ had changed or failed (`runs/release.rst`, Third clean-checkout run):
 3. at commit f0f0532, after the ECO revision's new driver stage
    (`flow/eco_drive.tcl`), whose first sign-off run had been stopped by the
    machine's memory: the ECO revision's final report, sign-off and own
-   checks (`make signoff_eco`).
+   checks (`make signoff_eco`);
+4. at commit 6a98b42, after the ECO revision's route came to hold the
+   clock nets with FIXED copies of their wires (`runs/clock_wires.rst`):
+   the ECO revision's layout, final report and GDS, then its sign-off and
+   own checks with the emptied pending list of commit 26564ab.
 
 The commits pulled in between change no stage before the resume that
 follows them other than the ones named. The base revision's sign-off of
@@ -61,24 +65,22 @@ the clock stage took the misses: setup +2.7 ps at SS on the one scorer
 endpoint, hold +1.75 ps at FF from `scan_in[4]`, and the SRAM clock lead
 at 39.3 ps against 40.
 
-ECO revision (step 3):
+ECO revision (step 4, `runs/release.rst`):
 
-    SIGNOFF FAIL knot_msr_eco (not signed off): 27 passed; failed: routing, drc
-    routing: corner spacing M2 48, M3 130, M4 6; end-of-line keep-out M3 3, M4 18, M5 9; end-of-line spacing M3 1, M4 5, M5 3; spacing M4 2, M5 1
-    drc: M2.S.6 13, M3.S.6 62 (corner-to-corner spacing), M4.S.2 8, M5.S.2 2; stock blocks have none
+    SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Every other item passed, `frozen` (10 of 10), `slack` (54 of 54),
-`electrical` and `goals` (177 cells added or moved against 200) included.
-Every marker of the routing check pairs a held clock net with a signal
-net routed beside it: the router kept the held wires' shapes as
-obstacles but did not hold new wires to the corner-spacing and
-end-of-line rules against them, and reported 0 violations. The ECO
-revision is therefore not signed off. Its own checks passed on its final
-database with the sign-off run's extraction: `scan_sim` (chain 19 with 392
-flops), `xsim`, `clock_report`, `label_loop` (+265.5 ps), `vt_share`,
-`floorplan_final` and `clock_wires` (853 of 854 clock nets with the base's
-wires and vias; the ring leaf that gains the new flop routed again). The
-failing rows (11 routing rules, 4 DRC rules) stand in `signoff/pending`.
+Routing (0 markers) and DRC pass, as do `frozen` (10 of 10), `slack`
+(setup +4.55 ps at SS, hold +7.8 ps at FF) and `goals` (177 cells added or
+moved against 200). Its own checks pass on its final database with the
+sign-off run's extraction, `clock_wires` included (853 of 854 clock nets
+with the base's wires and vias; the ring leaf that gains the new flop
+routed again), but one: `clock_report` reads an SRAM clock lead of
+40.4 ps at SS at `u_band_memory/g_set[2].g_macro[2]` against the plan's
+40 ps (39.3 ps in the base). The tree is the base's, wire for wire; the
+macro's clock comes 1.2 ps earlier because the signal wires routed again
+beside its clock path load it less. The requirements set no SRAM lead
+and sign-off timing at the macro pins passes; the miss stands in
+`signoff/pending_eco`, and the revision's summary reads SUMMARY OPEN.
 
 ## Targets and results
 
@@ -89,7 +91,7 @@ fixed at the freeze (`doc/plan.rst`, Floorplan). Both columns are the
 current layout described above (`runs/release.rst`, Third clean-checkout
 run, resumed; `runs/signoff.csv`): the base revision's sign-off figures
 are from its second sign-off run, and the ECO revision's from its run at
-commit f0f0532. The layout picture is of the base revision's final
+commit 6a98b42 (step 4). The layout picture is of the base revision's final
 database.
 
 | Target | Limit | Base revision | ECO revision | Run |
@@ -101,16 +103,16 @@ database.
 | Mutants caught, all modules | 26 of 30 | 29 of 30 | 29 of 30 | `signoff` mutants |
 | Mutants caught, control logic | 14 of 20 | 20 of 20 | 20 of 20 | `signoff` mutants |
 | RTL line and branch coverage | 90% | lines 100%, branches 99.7% | pass | `signoff` coverage |
-| Setup at SS, routed, `func` | 0 ps | +2.7 ps | +8.9 ps | `signoff` slack |
-| Setup in `shift`, `capture` at SS | 0 ps | +539.9 ps | +541.1 ps | `signoff` slack |
-| Hold, routed, every mode | 0 ps | +8.7 ps at SS, +1.75 ps at FF | +10.3 ps at SS, +8.5 ps at FF | `signoff` slack |
-| Label loop at SS, routed | one cycle at 943 ps, no added latency | +265.6 ps | +265.5 ps | `make label_loop` |
-| Clock insertion delay at SS, FF | at most 350 ps | `clk` 339.7, 246.0 ps; `ring_clk` 258.6, 160.3 ps | `clk` 337.4, 244.1 ps; `ring_clk` 258.6, 160.2 ps | `make clock_report` |
-| Clock skew at SS, FF | at most 80 ps | `clk` 63.5, 60.4 ps; `ring_clk` 17.7, 22.2 ps | `clk` 60.8, 57.9 ps; `ring_clk` 17.4, 22.0 ps | `make clock_report` |
-| SRAM clock lead | at most 40 ps | 39.3 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | 38.4 ps ahead at SS, 35.7 ps at FF; one macro 9.5 ps behind | `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 40.0 ps | 39.3 ps | `signoff` clocks |
-| Port register skew at SS | within 47.2 ps of the mean | 36.0 ps | 34.7 ps | `signoff` clocks |
-| Data slew | 0.32 ns | pass | pass (311.8 ps at the worst net by the flow's reading) | `signoff` electrical |
+| Setup at SS, routed, `func` | 0 ps | +2.7 ps | +4.55 ps | `signoff` slack |
+| Setup in `shift`, `capture` at SS | 0 ps | +539.9 ps | +540.8 ps | `signoff` slack |
+| Hold, routed, every mode | 0 ps | +8.7 ps at SS, +1.75 ps at FF | +10.8 ps at SS, +7.8 ps at FF | `signoff` slack |
+| Label loop at SS, routed | one cycle at 943 ps, no added latency | +265.6 ps | +274.0 ps | `make label_loop` |
+| Clock insertion delay at SS, FF | at most 350 ps | `clk` 339.7, 246.0 ps; `ring_clk` 258.6, 160.3 ps | `clk` 339.3, 245.6 ps; `ring_clk` 257.2, 159.3 ps | `make clock_report` |
+| Clock skew at SS, FF | at most 80 ps | `clk` 63.5, 60.4 ps; `ring_clk` 17.7, 22.2 ps | `clk` 63.9, 59.1 ps; `ring_clk` 16.2, 21.2 ps | `make clock_report` |
+| SRAM clock lead | at most 40 ps | 39.3 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | **40.4 ps ahead at SS** (listed miss), 36.2 ps at FF; one macro 12.3 ps behind | `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 40.0 ps | 39.7 ps | `signoff` clocks |
+| Port register skew of `clk` in `func` at SS | within 47.2 ps of the mean | 29.7 ps | 28.5 ps | `signoff` clocks |
+| Data slew | 0.32 ns | pass | pass (307.0 ps at the worst net by the flow's reading) | `signoff` electrical |
 | Final netlist against the RTL | pass | pass | pass (patched RTL) | `signoff` rtl |
 | ECO cells added or moved | at most 200 | | 177 (94 gates and 1 register of the patch, 82 hold buffers) | `signoff` goals, `make eco_count` |
 | Frozen base layout | ports, pins, outline, clock tree, M8 and M9 | | pass, 10 of 10 | `signoff` frozen |
@@ -123,8 +125,8 @@ database.
 | Scan chains | 20 of at most 800 flops | 20 chains; all shift on the final netlist | chain 19 392 flops; all 20 shift | `make scan_sim` |
 | SLVT share | at most 28% of cells | 20.0% | 20.0% | `make vt_share` |
 | Static IR drop | 2.5% per rail | 1.28% (9.0 mV) | 1.28% (9.0 mV) | `signoff` ir |
-| Power on the workload | none set | 150.7 mW, 113.6 mW of it in the macros (estimate) | 150.6 mW | `signoff` power |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | **routing check fails (226 markers), DRC fails (85 markers)**, all beside held clock wires; router's own count 0; LVS pass | `signoff` routing, drc, lvs |
+| Power on the workload | none set | 150.7 mW, 113.6 mW of it in the macros (estimate) | 150.7 mW | `signoff` power |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, routing check, DRC and LVS pass | `signoff` routing, drc, lvs |
 | Equivalence, crossings, structure, parasitics | pass | pass | pass | `signoff` equiv, crossings, structure, parasitics |
 
 ## What is closed and what is open
@@ -162,8 +164,13 @@ Closed:
   routed wires (`runs/clock_stage.rst`), and the base revision of the
   corrected RTL: SIGNOFF PASS with every own check (`runs/release.rst`);
 - the ECO revision's route that holds the base's clock tree, wire for
-  wire, with `make clock_wires` passing on it (`runs/clock_wires.rst`),
-  though the wires routed beside the tree break spacing rules (below);
+  wire, as FIXED wires that the router neither moves nor routes beside
+  against the rules, with `make clock_wires` passing on it
+  (`runs/clock_wires.rst`), and the ECO revision of the current layout on
+  it: SIGNOFF PASS with every own check but the SRAM lead (below);
+- the hand-off views of both revisions of the current layout, with a
+  model check that compares each model with its session at the same whole
+  load (`runs/views.rst`, Views of the current layout);
 - `make signoff`, which fails when either revision fails or does not
   build;
 - release 1.0 (commit bdc81b5): SIGNOFF PASS of both revisions with every
@@ -172,25 +179,21 @@ Closed:
   `runs/views.rst`).
 
 Open:
-- the ECO revision of the current layout fails the routing check (226
-  corner-spacing, end-of-line and spacing markers) and DRC (85 spacing markers),
-  each between a clock net held through the route and a signal wire laid
-  beside it, which the router did not hold to those rules against the held
-  wires. Every other sign-off item of that revision passed. A cure, such
-  as giving the held shapes a keep-out or a repair route of the marked
-  signal nets with the tree fixed, has not been tried. No release holds
-  the corrected RTL;
+- the ECO revision of the current layout misses the plan's SRAM clock
+  lead by 0.4 ps at SS (40.4 ps against 40; the base reads 39.3 ps), with
+  the base's tree wire for wire: the signal wires routed again beside the
+  macro's clock path load it less. It stands in `signoff/pending_eco`. A
+  cure belongs in the base revision's clock stage and needs both
+  revisions laid out and signed off again. No release holds the corrected
+  RTL;
 - no single `make signoff` from an empty checkout has signed off both
-  revisions: the current layout was resumed in its clone four times, and
+  revisions: the current layout was resumed in its clone five times, and
   its base revision's sign-off command was run a second time by hand on
   an emptied pending list;
 - the clock stage's list names cells of this routed database, so a build
   whose routed database differs stops at that stage; its margins are
-  +2.7 ps of setup, +1.75 ps of hold and 0.7 ps of SRAM lead;
-- `make views` on the current base revision stops at its own model check
-  (the slow model's `clk` to `out_valid` rise is 1.09 ps under the
-  session's, against 1 ps), so the hand-off views and the model figures of
-  `doc/integration.rst` are still release 1.0's;
+  +2.7 ps of setup, +1.75 ps of hold and 0.7 ps of SRAM lead, and the
+  ECO revision's setup margin is +4.55 ps;
 - the ECO revision's hold repair ahead of its route, to the base ECO
   stage's margin, added 82 buffers where release 1.0 added 7; which paths
   they serve was not read, and the ECO budget holds (see the table);
