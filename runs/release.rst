@@ -28,9 +28,23 @@ SIGNOFF_FLAGS=--record`` started (05:29). The layout::
 
 The router took 65.9 min at a peak of 37.6 GB; its first iteration ended
 at 28,058 violations (26,625 with the clock nets held as special wires).
+The 82 hold buffers come from ``repair_timing -hold`` to the flow's 10 ps
+margin (``HOLD_SLACK_MARGIN``) with ``scan_en`` free and the resets'
+false paths lifted, as in the base's ECO stage: 121 endpoints were under
+the margin at the start, the worst +1.8 ps at
+``u_repair_buffer/right[2][18]/SI``, and its log names as the worst at each
+tenth step the input stages' skid slots (``u_analysis_in/slot``,
+``u_repair_in/slot``), scan inputs (``SI``) and the analysis buffer's
+beat registers. The base revision's hold ends lower than release 1.0's
+(+1.75 against +7.5 ps at FF), so more endpoints lie under the margin.
 The SLVT stage's closing report read setup -533.3 ps at SS again, which
 the driver stage's fresh session of its database does not repeat
-(+4.5 ps); the cause was not read. The sign-off command::
+(+4.5 ps). The same report's path-group listing, printed after that line
+in the same session, shows every group met and +4.55 ps at the worst
+``clk`` endpoint (``u_scorer1/terms.column[1].level_s1[0][12]``, the
+sign-off run's figure), so the -533.3 ps is the session's worst-slack
+query after the swaps rather than a path; why that query is stale was
+not read. The sign-off command::
 
    SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    PASS  frozen       10 of 10 items passed, 297 s

@@ -194,9 +194,11 @@ Open:
   whose routed database differs stops at that stage; its margins are
   +2.7 ps of setup, +1.75 ps of hold and 0.7 ps of SRAM lead, and the
   ECO revision's setup margin is +4.55 ps;
-- the ECO revision's hold repair ahead of its route, to the base ECO
-  stage's margin, added 82 buffers where release 1.0 added 7; which paths
-  they serve was not read, and the ECO budget holds (see the table);
+- the ECO revision's hold repair ahead of its route, to the flow's 10 ps
+  margin, added 82 buffers where release 1.0 added 7, on input-stage
+  slots, scan inputs and analysis-buffer registers whose hold the base
+  revision leaves under that margin (`runs/release.rst`); the ECO budget
+  holds (see the table);
 - the design is about twice the planned 50,000 cells, mostly in the two
   scorer lanes, with the label table already at its smallest accepted size;
 - one mutant of the grower's clock-gate enable still counts as a survivor
