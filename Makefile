@@ -492,6 +492,9 @@ ECO_BASE_SPEF      ?= $(RESULTS)/6_final.spef
 # converge for the slew stage (runs/eco_closure.rst).
 ECO_DIAGONAL_FULL_ROUTE ?= 1
 ECO_DIAGONAL_HOLD_CLOCK ?= 1
+# ECO_DIAGONAL_HOLD_SIGNAL=1 holds every other net that the patch leaves alone with its wire too,
+# so that only the changed nets are routed (flow/eco_route_held.tcl).
+ECO_DIAGONAL_HOLD_SIGNAL ?= 0
 
 .PHONY: eco_patch eco_layout
 eco_patch: $(ECO_LAYOUT)/diagonal_patch.tcl
@@ -513,7 +516,7 @@ eco_layout: $(ECO_LAYOUT)/diagonal_patch.tcl $(ECO_BASE_CHAINS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_diagonal.tcl RUN_LOG_NAME_STEM=5_4_diagonal \
 	  ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_BASE_CHAINS=$(abspath $(ECO_BASE_CHAINS)) \
 	  ECO_PATCH_TCL=$(abspath $<) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_FULL_ROUTE=$(ECO_DIAGONAL_FULL_ROUTE) \
-	  ECO_HOLD_CLOCK_WIRES=$(ECO_DIAGONAL_HOLD_CLOCK) \
+	  ECO_HOLD_CLOCK_WIRES=$(ECO_DIAGONAL_HOLD_CLOCK) ECO_HOLD_SIGNAL_WIRES=$(ECO_DIAGONAL_HOLD_SIGNAL) \
 	  ECO_BASE_SPEF=$(abspath $(ECO_BASE_SPEF))
 
 # Cells added, removed, resized and moved against the base database. The requirement allows 200

@@ -66,7 +66,7 @@ proc knot_fix_nets {nets dir} {
   }
   close $in
   file delete $all
-  if {$count != [llength $nets]} { utl::error FLW 944 "[llength $nets] clock nets written as FIXED, $count read from $all" }
+  if {$count != [llength $nets]} { utl::error FLW 944 "[llength $nets] nets written as FIXED, $count read from $all" }
   set out [open $dir/held.def w]
   puts $out "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
   puts $out "DESIGN [$block getName] ;\nUNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;"
@@ -167,17 +167,32 @@ proc knot_eco_route_held {name} {
     }
     lappend held_nets $net
   }
-  set held [knot_fix_nets $held_nets $::env(RESULTS_DIR)]
-  utl::info FLW 941 "$name: [dict size $held] clock nets held with FIXED copies of their wires, [llength $clock_dirty] routed again: $clock_dirty"
-
-  # Every other net is routed again along its guides.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held [$net getName]]} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  set clock_held [llength $held_nets]
+  # With ECO_HOLD_SIGNAL_WIRES=1 every other net that the patch leaves alone keeps its wire too,
+  # and only the changed nets are routed.
+  set hold_signals [env_var_equals ECO_HOLD_SIGNAL_WIRES 1]
+  if {$hold_signals} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      if {[dict exists $dirty [$net getName]]} continue
+      lappend held_nets $net
+    }
   }
-  utl::info FLW 969 "$name: wires of $cleared routed nets removed for a full reroute"
+  set held [knot_fix_nets $held_nets $::env(RESULTS_DIR)]
+  utl::info FLW 941 "$name: $clock_held clock nets held with FIXED copies of their wires, [llength $clock_dirty] routed again: $clock_dirty"
+
+  if {$hold_signals} {
+    utl::info FLW 998 "$name: [expr {[dict size $held] - $clock_held}] other nets held with FIXED copies of their wires; the [dict size $dirty] changed nets are routed"
+  } else {
+    # Every other net is routed again along its guides.
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held [$net getName]]} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 969 "$name: wires of $cleared routed nets removed for a full reroute"
+  }
 
   set_thread_count $::env(NUM_CORES)
   set route_args {}
@@ -191,9 +206,9 @@ proc knot_eco_route_held {name} {
   detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1 {*}$route_args
 
   set moved [knot_unfix_nets $held]
-  utl::info FLW 942 "$name: [dict size $held] held clock nets given back their wires, [llength $moved] changed by the router"
+  utl::info FLW 942 "$name: [dict size $held] held nets given back their wires, [llength $moved] changed by the router"
   if {[llength $moved] > 0} {
-    utl::error FLW 943 "$name: the router changed the FIXED wires of [llength $moved] held clock nets: $moved"
+    utl::error FLW 943 "$name: the router changed the FIXED wires of [llength $moved] held nets: $moved"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
 
