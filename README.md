@@ -259,8 +259,9 @@ CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement, and the
 constraint check and its failure test follow the placement. On a clean
-clone of commit f0f0532 with an empty HOME, `.ci/run` passed in 1,560 s
-(26 min) while the ECO revision's sign-off ran beside it; the later
-commits change records, documents and `signoff/pending`. At four cores the mutants take about 12 minutes,
+clone of commit e95a78c with an empty HOME, `.ci/run` passed in 1,860 s
+(31 min) while a detailed route ran beside it; the later commits change
+records, documents, an ECO route option that is off by default and
+`signoff/pending_eco`. At four cores the mutants take about 12 minutes,
 and the flow's global placement stays the longest step. CI is over its 20
 minute aim.
