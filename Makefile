@@ -493,7 +493,8 @@ ECO_BASE_SPEF      ?= $(RESULTS)/6_final.spef
 ECO_DIAGONAL_FULL_ROUTE ?= 1
 ECO_DIAGONAL_HOLD_CLOCK ?= 1
 # ECO_DIAGONAL_HOLD_SIGNAL=1 holds every other net that the patch leaves alone with its wire too,
-# so that only the changed nets are routed (flow/eco_route_held.tcl).
+# so that only the changed nets are routed (flow/eco_route_held.tcl); on the current layout its
+# route stalled at 2 violations and was stopped (runs/clock_wires.rst).
 ECO_DIAGONAL_HOLD_SIGNAL ?= 0
 
 .PHONY: eco_patch eco_layout

@@ -188,3 +188,27 @@ markers); ``make clock_wires`` on the two final databases::
    clock nets with the same loads, wires and vias: 853
    rerouted branch: clknet_leaf_7_u_ring\/settings_clock: new load u_ring\/settings\[383\]$_SDFF_PP0_
    CLOCK WIRES PASS
+
+Holding every net that the patch leaves alone
+---------------------------------------------
+
+The ECO revision of the FIXED-wire route reads an SRAM clock lead 1.1 ps
+above the base's at one macro, with the same clock wires
+(``runs/release.rst``), because the signal wires around the tree were
+routed again. ``ECO_DIAGONAL_HOLD_SIGNAL=1`` (commit 3f19847) holds every
+net that the patch leaves alone with a FIXED copy of its wire, so that
+only the changed nets are routed. On the routed ``gcd`` database it held
+all 431 nets and gave them back unchanged. On the ECO revision of the
+current layout, in the same clone, it held 853 clock nets and 103,732
+other nets and routed the 342 changed nets::
+
+   [INFO FLW-0998] diagonal: 103732 other nets held with FIXED copies of their wires; the 342 changed nets are routed
+
+The router's first iteration ended at 398 violations (28,058 in the full
+reroute), then 31, 15, 4, 3, 3, and 2 in each of the next nine
+iterations; it cannot take up a FIXED neighbour to make room. Its peak
+was 42.5 GB, and a first attempt beside CI was stopped by the machine's
+memory (the router's process killed at 41.8 GB). The route was stopped
+at the 2 violations and the option stays off; the ECO revision's
+databases of the FIXED clock wires were put back. Not tried: setting the
+neighbours of the remaining violations free for a second pass.
