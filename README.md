@@ -183,9 +183,10 @@ Open:
   lead by 0.4 ps at SS (40.4 ps against 40; the base reads 39.3 ps), with
   the base's tree wire for wire: the signal wires routed again beside the
   macro's clock path load it less. It stands in `signoff/pending_eco`. A
-  cure belongs in the base revision's clock stage and needs both
-  revisions laid out and signed off again. No release holds the corrected
-  RTL;
+  route of the changed nets alone, every other net held, stalled at 2
+  router violations (`runs/clock_wires.rst`); a cure in the base
+  revision's clock stage needs both revisions laid out and signed off
+  again. No release holds the corrected RTL;
 - no single `make signoff` from an empty checkout has signed off both
   revisions: the current layout was resumed in its clone five times, and
   its base revision's sign-off command was run a second time by hand on
@@ -261,7 +262,6 @@ function checks (lock, design, bench, coverage, mutants; output in
 constraint check and its failure test follow the placement. On a clean
 clone of commit e95a78c with an empty HOME, `.ci/run` passed in 1,860 s
 (31 min) while a detailed route ran beside it; the later commits change
-records, documents, an ECO route option that is off by default and
-`signoff/pending_eco`. At four cores the mutants take about 12 minutes,
+records, documents and an ECO route option that is off by default. At four cores the mutants take about 12 minutes,
 and the flow's global placement stays the longest step. CI is over its 20
 minute aim.
