@@ -18,16 +18,16 @@ Flow
 Figures are the stage reports of flow/report.tcl at SS and FF. Insertion
 delay is over every ``clk`` sink, the twenty macro clock pins included.
 
-=============  =======  ========  ==============  ==============  =======================
-Stage          Minutes  Peak GB   Setup WNS, SS   Hold WNS SS/FF  ``clk`` at SS (skew)
-=============  =======  ========  ==============  ==============  =======================
-Synthesis      3.5      0.6       --              --              --
-Placement      12.7     2.4       --              --              --
-Clock tree     8.7      2.6       -1.7 ps         +18.7/+10.0 ps  333 to 512 ps (179 ps)
-Global route   14.4     4.0       -0.6 ps         +23.7/+9.9 ps   342 to 533 ps (191 ps)
-Detailed route 58.9     36.5      --              --              0 violations
-Final report   6.3      4.9       -14.6 ps        0.0/-4.1 ps     300 to 467 ps (167 ps)
-=============  =======  ========  ==============  ==============  =======================
+==============  =======  ========  ==============  ==============  =======================
+Stage           Minutes  Peak GB   Setup WNS, SS   Hold WNS SS/FF  ``clk`` at SS (skew)
+==============  =======  ========  ==============  ==============  =======================
+Synthesis       3.5      0.6       --              --              --
+Placement       12.7     2.4       --              --              --
+Clock tree      8.7      2.6       -1.7 ps         +18.7/+10.0 ps  333 to 512 ps (179 ps)
+Global route    14.4     4.0       -0.6 ps         +23.7/+9.9 ps   342 to 533 ps (191 ps)
+Detailed route  58.9     36.5      --              --              0 violations
+Final report    6.3      4.9       -14.6 ps        0.0/-4.1 ps     300 to 467 ps (167 ps)
+==============  =======  ========  ==============  ==============  =======================
 
 Setup lost 14 ps between global and detailed route. The worst path runs
 from ``u_analysis_buffer/right[1][16]`` through an ``INVx1`` that drives

@@ -170,12 +170,12 @@ the sign-off run, ``drt::check_drc`` (four threads, guides removed) on one
 window of 20 x 60 um (80 to 100 um by 20 to 80 um, where the special-wire
 route had many markers) read the two routed databases as follows:
 
-==========================  =======  ==================  ============================
-Route                       Markers  Between two nets    Of which with a clock net
-==========================  =======  ==================  ============================
-Clock nets as special wires 46       15                  12
-Clock nets as FIXED wires   17       3                   0
-==========================  =======  ==================  ============================
+============================  =======  ==================  ============================
+Route                         Markers  Between two nets    Of which with a clock net
+============================  =======  ==================  ============================
+Clock nets as special wires   46       15                  12
+Clock nets as FIXED wires     17       3                   0
+============================  =======  ==================  ============================
 
 The rest are on one net's own shapes or between two signal nets, in both.
 The sign-off command's routing check keeps fewer markers than its raw

@@ -151,16 +151,16 @@ synthesized netlist and one placement, so they are a single sample. Run
 against the same tree without the names (second pass, commit 4edf623),
 the netlists are nearly alike:
 
-=============================  =============  ============
-Item                           Names kept     Without
-=============================  =============  ============
-Flops                          12,213         12,217
-Cells                          100,067        101,149
-Deepest stage-1 cone, scorer 1 25 levels      25 levels
-Stage-1 slack, synthesis only  +99.2 ps       +139.7 ps
-Setup WNS at placement         -81.8 ps       +4.6 ps
-Window flops west of x = 40 um 295            0
-=============================  =============  ============
+==============================  =============  ============
+Item                            Names kept     Without
+==============================  =============  ============
+Flops                           12,213         12,217
+Cells                           100,067        101,149
+Deepest stage-1 cone, scorer 1  25 levels      25 levels
+Stage-1 slack, synthesis only   +99.2 ps       +139.7 ps
+Setup WNS at placement          -81.8 ps       +4.6 ps
+Window flops west of x = 40 um  295            0
+==============================  =============  ============
 
 The logic depth is the same. ABC maps each module against the whole period
 from its own input ports, so it does not see the 105 ps already spent

@@ -169,7 +169,7 @@ on the flow's extraction. It ran on the ECO revision's ``5_5_vt.odb`` in
 the same clone, its result was copied to ``6_1_fill.odb`` as the Makefile
 now does, and ``make signoff_eco NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran
 the final report, the GDS, the sign-off command and the own checks alone
-on the machine:
+on the machine::
 
    SIGNOFF FAIL knot_msr_eco (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
    FAIL  routing      5 of 16 items passed, 2759 s

@@ -28,31 +28,31 @@ chain in ``3_place.odb``. The wire is the Manhattan length from the
 ``scan_in`` pin through the flop centres to the ``scan_out`` pin, after
 detailed placement.
 
-=====  ============  =====  ==============  =========
-Chain  Clock         Flops  scan_out        Wire (um)
-=====  ============  =====  ==============  =========
-0      ``clk``       597    inverted        1,748
-1      ``clk``       597    inverted        2,250
-2      ``clk``       597    inverted        1,078
-3      ``clk``       598    not inverted    1,741
-4      ``clk``       597    inverted        1,191
-5      ``clk``       597    inverted        1,416
-6      ``clk``       598    not inverted    1,353
-7      ``clk``       598    not inverted    1,376
-8      ``clk``       597    inverted        1,249
-9      ``clk``       597    inverted        1,128
-10     ``clk``       598    not inverted    1,275
-11     ``clk``       598    not inverted    1,350
-12     ``clk``       597    inverted        1,420
-13     ``clk``       597    inverted        1,516
-14     ``clk``       597    inverted        1,764
-15     ``clk``       598    not inverted    1,641
-16     ``clk``       597    inverted        1,231
-17     ``clk``       597    inverted        1,747
-18     ``clk``       598    not inverted    1,561
-19     ``ring_clk``  391    inverted        1,207
-Total                11,741                 29,242
-=====  ============  =====  ==============  =========
+=====  ============  ======  ==============  =========
+Chain  Clock         Flops   scan_out        Wire (um)
+=====  ============  ======  ==============  =========
+0      ``clk``       597     inverted        1,748
+1      ``clk``       597     inverted        2,250
+2      ``clk``       597     inverted        1,078
+3      ``clk``       598     not inverted    1,741
+4      ``clk``       597     inverted        1,191
+5      ``clk``       597     inverted        1,416
+6      ``clk``       598     not inverted    1,353
+7      ``clk``       598     not inverted    1,376
+8      ``clk``       597     inverted        1,249
+9      ``clk``       597     inverted        1,128
+10     ``clk``       598     not inverted    1,275
+11     ``clk``       598     not inverted    1,350
+12     ``clk``       597     inverted        1,420
+13     ``clk``       597     inverted        1,516
+14     ``clk``       597     inverted        1,764
+15     ``clk``       598     not inverted    1,641
+16     ``clk``       597     inverted        1,231
+17     ``clk``       597     inverted        1,747
+18     ``clk``       598     not inverted    1,561
+19     ``ring_clk``  391     inverted        1,207
+Total                11,741                  29,242
+=====  ============  ======  ==============  =========
 
 Chain 19 has 408 places left for the ECO's flop. The four synchronizer
 first stages (``u_control/u_run_sync``, ``u_control/u_shift_sync`` and the
@@ -80,15 +80,15 @@ corner. The unit figures come from ``scripts/report_units.tcl``, and WNS
 and TNS from the same databases with the corrected ``func`` constraints
 (see the next section):
 
-=====================  ===========  ============  ============
+=====================  ============  ============  ============
 Endpoint unit          Not stitched  Stitched      Hop buffers
-=====================  ===========  ============  ============
-``u_repair0``          -12.2 ps     -90.9 ps      -15.0 ps
-``u_repair1``          +5.4 ps      -73.4 ps      +1.5 ps
-``u_scorer1``          -148.5 ps    -154.6 ps     -154.9 ps
-WNS                    -148.5 ps    -154.6 ps     -154.9 ps
-TNS                    -37.2 ns     -50.8 ns      -39.2 ns
-=====================  ===========  ============  ============
+=====================  ============  ============  ============
+``u_repair0``          -12.2 ps      -90.9 ps      -15.0 ps
+``u_repair1``          +5.4 ps       -73.4 ps      +1.5 ps
+``u_scorer1``          -148.5 ps     -154.6 ps     -154.9 ps
+WNS                    -148.5 ps     -154.6 ps     -154.9 ps
+TNS                    -37.2 ns      -50.8 ns      -39.2 ns
+=====================  ============  ============  ============
 
 On the current RTL the two versions went through the whole flow: the worst
 path (``u_scorer1``) moved from -26.8 ps to +4.9 ps, and WNS from

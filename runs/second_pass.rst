@@ -8,14 +8,14 @@ hold at 15 ps, and hold on the reset pins' wire that the test modes time).
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` then ran again from the
 clock tree, on the placement of the clean run. It took 118 minutes.
 
-=============  ==============  ==============  =======================
-Stage          Setup WNS, SS   Hold WNS SS/FF  ``clk`` at SS (skew)
-=============  ==============  ==============  =======================
-Clock tree     0.0 ps          +10.0/+10.0 ps  320 to 379 ps (60 ps)
-Global route   0.0 ps          +16.3/+13.3 ps  321 to 418 ps (97 ps)
-Detailed route --              --              0 violations
-Final report   0.0 ps          -35.7/-24.9 ps  194 to 299 ps (105 ps)
-=============  ==============  ==============  =======================
+==============  ==============  ==============  =======================
+Stage           Setup WNS, SS   Hold WNS SS/FF  ``clk`` at SS (skew)
+==============  ==============  ==============  =======================
+Clock tree      0.0 ps          +10.0/+10.0 ps  320 to 379 ps (60 ps)
+Global route    0.0 ps          +16.3/+13.3 ps  321 to 418 ps (97 ps)
+Detailed route  --              --              0 violations
+Final report    0.0 ps          -35.7/-24.9 ps  194 to 299 ps (105 ps)
+==============  ==============  ==============  =======================
 
 Setup now holds through detailed route, and sign-off reads +17.0 ps. The
 run is not a usable sign-off, for two faults of the new tree that only the
