@@ -260,8 +260,8 @@ CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement, and the
 constraint check and its failure test follow the placement. On a clean
-clone of commit e95a78c with an empty HOME, `.ci/run` passed in 1,860 s
-(31 min) while a detailed route ran beside it; the later commits change
-records, documents and an ECO route option that is off by default. At four cores the mutants take about 12 minutes,
+clone of commit 7af4a79 with an empty HOME, `.ci/run` passed in 1,449 s
+(24 min) on an otherwise idle machine; the later commits change only run
+records and this paragraph. At four cores the mutants take about 12 minutes,
 and the flow's global placement stays the longest step. CI is over its 20
 minute aim.
