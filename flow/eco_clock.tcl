@@ -48,6 +48,18 @@ set swaps {
   {u_repair_buffer/right[2][18]$_DFFE_PP_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R
   {The same hold: the RVT register's scan input needs 2.8 ps less hold time than the LVT one. Its
    outputs keep 351 ps of setup.}
+
+  sram_clock_buffer_12 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R
+  {Band memory SRAM g_set[2].g_macro[0] was clocked 38.6 ps ahead of its registers at SS, within
+   2 ps of the plan's 40 ps; the ECO revision's reroute takes coupling off the band memory's clock
+   fanout net and moved it 1.2 ps earlier. This buffer clocks that SRAM alone: +12.0 ps at SS,
+   +4.4 ps at FF, 29.0 ps of slew at its clock pin at TT. The SRAM's inputs keep 27 ps of hold at
+   FF and its outputs 312 ps of setup at SS.}
+
+  sram_clock_buffer_14 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R
+  {The same for g_set[2].g_macro[2], 39.3 ps ahead at SS in the base revision and 40.4 ps in the
+   ECO revision: +12.0 ps at SS, +4.4 ps at FF. Its inputs keep 32 ps of hold at FF and its outputs
+   365 ps of setup at SS.}
 }
 
 proc knot_find_inst {name} {
