@@ -59,7 +59,7 @@ set swaps {
   sram_clock_buffer_14 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R
   {The same for g_set[2].g_macro[2], 39.3 ps ahead at SS in the base revision and 40.4 ps in the
    ECO revision: +12.0 ps at SS, +4.4 ps at FF. Its inputs keep 32 ps of hold at FF and its outputs
-   365 ps of setup at SS.}
+   364 ps of setup at SS.}
 }
 
 proc knot_find_inst {name} {
