@@ -153,9 +153,10 @@ gave it. ``make signoff`` gives them for both revisions.
      - 51% (``signoff`` ir)
 
 Both columns are the current layout of the corrected RTL
-(``runs/release.rst``, Third clean-checkout run, resumed): the base
-revision and the ECO revision laid out on it, both signed off; the ECO
-revision misses the plan's SRAM lead by 0.4 ps (``runs/release.rst``). ``make port_timing`` picks another register at the mean arrival
+(``runs/release.rst``, Third clean-checkout run, resumed with two SRAM
+clock buffers in the clock stage): the base revision and the ECO revision
+laid out on it, both signed off with every own check. ``make port_timing``
+picks another register at the mean arrival
 for the port budgets than the sign-off run does, so its input hold figure
 at ``scan_in[4]`` differs from the sign-off run's (``runs/clock_stage.rst``).
 The port rows of both columns come from ``make port_timing``

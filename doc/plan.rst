@@ -545,8 +545,8 @@ west and east strips, the pin channels and the middle.
 * Early branches and taps are padded with LVT buffers (BUFx2) at their
   inputs until their leaves meet the latest tap at SS.
 * After routing, the clock stage (``flow/eco_clock.tcl``) moves the two
-  SRAM branch buffers of the line buffers and one leaf to RVT and one pad
-  to SLVT.
+  SRAM branch buffers of the line buffers, one leaf and the clock buffers
+  of two band memory SRAMs to RVT and one pad to SLVT.
 
 The SRAM clock pins are taken off the tree before it is built. Each group
 of up to four macros of a branch gets an SRAM branch buffer (SLVT BUFx16f)

@@ -69,8 +69,8 @@ The stage
 ---------
 
 ``flow/eco_clock.tcl`` (the ``5_6_clock`` step of the Makefile, after the
-SLVT stage) reads the SLVT stage's extraction, swaps the five cells of its
-list, and stops with an error where a cell is missing, is not the master
+SLVT stage) reads the SLVT stage's extraction, swaps the cells of its
+list (five at first, seven since the second list change below), and stops with an error where a cell is missing, is not the master
 that the list names, or where setup or hold ends below zero at either
 corner. The list names cells of this routed database; a build whose
 routed database differs stops at this stage. The final report and the ECO
@@ -89,6 +89,48 @@ revision start from its database. On the third clean run's database
 The ``clk`` skew falls because the earliest sinks were the line-buffer
 SRAMs.
 
+Second list change: the band memory's SRAM lead
+-----------------------------------------------
+
+With the list above, the base revision read its largest SRAM lead at
+39.3 ps at SS (``u_band_memory/g_set[2].g_macro[2]``; 38.6 ps at
+``g_set[2].g_macro[0]``), and the ECO revision laid out on it read
+40.4 ps at the same macro. The ECO revision keeps the base's clock tree
+wire for wire (``runs/clock_wires.rst``); a session of both final
+databases with their sign-off runs' SS extraction shows the difference
+on one net, ``clock_fanout_band_memory``'s output to the band memory's
+three SRAM clock buffers and four branch buffers: 51.68 fF in the base and 48.49 fF in the ECO
+revision, 47.0 against 44.7 ps of slew and 14.2 against 13.5 ps of wire
+delay; the path to ``g_set[2].g_macro[2]`` was read stage by stage, and no
+other stage differs by more than 0.4 ps. The signal wires routed again
+beside the band memory's clock nets carry less coupling to them: its twelve
+SRAMs are clocked 1.2 to 4.7 ps earlier in the ECO revision (1.2 ps in
+``g_set[2]``), while the mean of the registers around each moves by 0.6 ps at most.
+
+Each band memory SRAM has its own clock buffer (``sram_clock_buffer_*``,
+``BUFx8_ASAP7_75t_L``). Swapping the two that clock ``g_set[2].g_macro[0]``
+and ``g_set[2].g_macro[2]`` to RVT, in an own single-corner session of
+the signed base database with the sign-off run's extraction (and
+``make clock_report`` on the swapped database), read:
+
+==============================================  ==========================================
+Figure                                          Before, after the two swaps
+==============================================  ==========================================
+SRAM clock at the two macros                    +12.0 ps at SS, +4.4 ps at FF
+Largest SRAM lead                               39.3 to 33.6 ps at SS (now
+                                                ``u_repair_buffer/line_macro[1]``);
+                                                35.6 ps at FF unchanged
+Lead at ``g_set[2].g_macro[0]``, ``[2]``         38.6 and 39.3 to 26.6 and 27.4 ps at SS
+Slew at the two clock pins at TT                24.7 to 25.2 ps before, 28.4 to 29.0 ps after
+Hold into the two SRAMs at FF                   31.5 and 36.3 to 26.7 and 31.6 ps
+Setup from the two SRAMs at SS                  324.2 and 376.9 to 311.5 and 364.3 ps
+Worst setup at SS, hold at FF (``func``)        +2.74 and +1.75 ps, unchanged
+==============================================  ==========================================
+
+Both swaps are in the stage's list (commit 1378374). The list names
+cells of the base database, whose SRAM clock buffers the ECO revision
+does not touch, so the swaps reach the ECO revision through its base.
+
 Sign-off
 --------
 
@@ -98,3 +140,15 @@ resumed): setup +2.735 ps at SS and hold +1.75 ps at FF in every mode,
 as the own single-corner sessions had read, and ``make clock_report``
 passed the SRAM lead at 39.3 ps at SS (a band memory macro that the stage
 did not touch) and 35.6 ps at FF.
+
+With the second list change, both revisions were laid out and signed off
+again (``runs/release.rst``, Third clean-checkout run, resumed with two
+SRAM clock buffers in the clock stage): SIGNOFF PASS of both with every
+own check, the same setup and hold as before (base +2.735 ps at SS and
++1.75 ps at FF; ECO +4.55 ps and +7.8 ps), and the largest SRAM lead at
+33.6 ps (base) and 34.5 ps (ECO) at SS, 35.6 and 36.2 ps at FF. On that
+database the stage took 40 minutes at NUM_CORES=4, most of them in its
+closing report: in a probe session that repeated the stage's steps with
+six of its seven swaps (the register's left out), each clock sink's
+arrival query took about 150 ms after the swaps, against 0.1 ms before
+them. Why was not read further.

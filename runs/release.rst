@@ -1,6 +1,115 @@
 Release runs
 ============
 
+Third clean-checkout run, resumed with two SRAM clock buffers in the clock stage
+--------------------------------------------------------------------------------
+
+In the same clone, after commit 1378374 (the clock stage's list gains
+``sram_clock_buffer_12`` and ``sram_clock_buffer_14``, LVT to RVT,
+``runs/clock_stage.rst``, Second list change), ``make final NUM_CORES=4``
+ran the clock stage again from the SLVT stage's database, then the final
+report and GDS (08:57 to 10:41 UTC on 2026-12-26). No earlier stage ran:
+the stage's input stamp was the only one to change. Commit 55ac4c2, made
+after the stage had started, changes one figure in a comment of its list
+(365 to 364 ps of setup, the single-corner session's 364.3 ps); the clone
+kept 1378374's script, so at head the stage's stamp differs from this
+run's and a resumed build runs the stage again with the same swaps. The stage took 40
+minutes, most of them in its closing report (``runs/clock_stage.rst``,
+Sign-off). So that the final report would not run
+beside the ECO route, that make was held stopped from 09:37 to 10:25.
+
+The ECO revision was laid out on the stage's database by ``make
+eco_layout`` (09:23 to 10:25), started while the stage's closing report
+still ran, from a database written by the same two swaps on the stage's
+earlier output; it is byte for byte the one that the stage then wrote
+(sha256 ``8911aa80...``). Its SLVT and driver stages followed by the
+commands of the Makefile's rule, then its final report and GDS (to
+10:41)::
+
+   [INFO FLW-0983] patch: 94 gates and 1 register added, 16 register inputs rewired
+   [INFO FLW-0989] 30 dead gates swept
+   [INFO RSZ-0032] Inserted 82 hold buffers.
+   [INFO FLW-0960] diagonal: 178 cells added, resized or moved, 342 nets changed, 165 wires removed
+   [INFO FLW-0941] diagonal: 853 clock nets held with FIXED copies of their wires, 1 routed again: {clknet_leaf_7_u_ring\/settings_clock}
+   [INFO FLW-0969] diagonal: wires of 103732 routed nets removed for a full reroute
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0942] diagonal: 853 held nets given back their wires, 0 changed by the router
+   [INFO FLW-0950] diagonal slow: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 10.8 ps
+   [INFO FLW-0950] diagonal fast: setup WNS 0.0 ps, TNS 0.0 ns, hold WNS 7.8 ps
+   [INFO FLW-0939] drive slow: setup 4.5 ps, hold 10.8 ps
+
+The router took 52.0 min at a peak of 37.6 GB, through the same 28,058
+violations after its first iteration as the run below. With commit 87a96f4
+(the emptied ``signoff/pending_eco``) in the clone, ``make signoff_eco
+NUM_CORES=4 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` ran from 10:43 to
+11:39::
+
+   SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       10 of 10 items passed, 309 s
+   PASS  slack        54 of 54 items passed, 1109 s
+   PASS  drc          3 of 3 items passed, 2146 s
+   PASS  routing      6 of 6 items passed, 2388 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+Setup +4.55 ps at SS in ``func`` (+540.8 ps in ``shift`` and
+``capture``), hold +10.8 ps at SS and +7.8 ps at FF in every mode, clock
+pin slew 39.7 ps at TT, port register skew 35.7 ps, drop 1.28% (9.0 mV),
+150.7 mW, 99,993 synthesized and 102,437 placed cells, 177 cells added or
+moved against 200, 0 router violations and 0 DRC markers outside the 17
+rules that stock blocks break too. Every figure of the sign-off report
+equals the run below's but the power, which differs in the fourth
+decimal of a milliwatt, and the RTL simulation's run time. Every own check passes: ``scan_sim`` (chain 19
+with 392 flops on ``ring_clk``), ``xsim``, ``label_loop`` (+274.0 ps),
+``vt_share`` (20.0%), ``floorplan_final``, ``clock_wires`` (853 of 854
+clock nets with the base's loads, wires and vias; the ring leaf with the
+new flop rerouted) and ``clock_report`` (``clk`` 339.3 and 245.6 ps, skew
+62.2 and 59.1 ps at SS and FF; ``ring_clk`` 257.2 and 159.3 ps, skew
+16.2 and 21.2 ps)::
+
+   PASS sram_clock_lead: at slow: largest lead 34.5 ps at u_band_memory/g_set[1].g_macro[2].u_sram/u_macro, limit 40 ps (largest lag -12.3 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+   PASS sram_clock_lead: at fast: largest lead 36.2 ps at u_analysis_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -4.6 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+
+``g_set[2].g_macro[2]``, 40.4 ps ahead in the run below, reads 28.5 ps.
+``scripts/signoff_summary.py``: SUMMARY PASS.
+
+The base revision's sign-off, started at 10:41 beside the ECO revision's
+by the commands of ``make signoff``'s recipe, was ended at 10:47 by the
+machine's out-of-memory kill of its main process (14.7 GB resident; the
+ECO revision's main process held about 13 GB later in its run); it wrote
+no report. The same
+commands ran it again alone from 11:24 (``signoff run signoff/knot_msr.toml
+-j 8 --record``, then the own checks and ``scripts/signoff_summary.py``)::
+
+   SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        54 of 54 items passed, 1072 s
+   PASS  routing      6 of 6 items passed, 2418 s
+
+Every figure of its report equals that of the base revision's second
+sign-off run below but the power (fourth decimal of a milliwatt) and the
+RTL simulation's run time: setup +2.7 ps at SS in ``func``, hold +8.7 ps
+at SS and +1.75 ps at FF, clock pin slew 40.0 ps at TT, port register
+skew 36.0 ps, drop 1.28% (9.0 mV), 150.7 mW, 100,275 synthesized and
+102,290 placed cells.
+
+Its own checks, on its final database and that run's extraction, pass:
+``scan_sim`` (20 of 20 chains), ``xsim``, ``label_loop`` (+265.6 ps),
+``vt_share`` (20.0%), ``floorplan_final`` and ``clock_report`` (``clk``
+339.7 and 246.0 ps, skew 63.5 and 60.4 ps at SS and FF; ``ring_clk``
+258.6 and 160.3 ps, skew 17.7 and 22.2 ps)::
+
+   PASS sram_clock_lead: at slow: largest lead 33.6 ps at u_repair_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -7.8 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+   PASS sram_clock_lead: at fast: largest lead 35.6 ps at u_analysis_buffer/line_macro[1].u_sram/u_macro, limit 40 ps (largest lag -0.8 ps at u_band_memory/g_set[0].g_macro[1].u_sram/u_macro)
+
+``g_set[2].g_macro[0]`` and ``g_set[2].g_macro[2]`` lead by 26.6 and
+27.4 ps at SS, as the probe of ``runs/clock_stage.rst`` had read.
+``scripts/signoff_summary.py``: SUMMARY PASS. ``runs/signoff.csv`` holds
+both runs' figures; against the runs below only the base revision's
+power changed in it (150.678 to 150.677 mW).
+
+So both revisions of the current layout give SIGNOFF PASS with every own
+check. The layout picture, written again from the base's final database
+by ``make final_image``, is the same file.
+
 Third clean-checkout run, resumed: the ECO revision with FIXED clock wires
 --------------------------------------------------------------------------
 

@@ -56,6 +56,8 @@ Third clean, final          final      -11.0 ps    -0.01 ns    -3.2 ps     0    
 Third clean, clock stage    final      +2.7 ps     0           +1.75 ps    0            0        base SIGNOFF PASS
 Third clean, ECO revision   final      +8.9 ps     0           +8.5 ps     0            85       ECO FAIL (routing, drc)
 Third clean, ECO, FIXED     final      +4.55 ps    0           +7.8 ps     0            0        ECO SIGNOFF PASS
+Third clean, SRAM buffers   final      +2.7 ps     0           +1.75 ps    0            0        base SIGNOFF PASS
+Third clean, SRAM, ECO      final      +4.55 ps    0           +7.8 ps     0            0        ECO SIGNOFF PASS
 ==========================  =========  ==========  ==========  ==========  ===========  =======  =====================
 
 Cells are the synthesized standard cells with scan flops, before
@@ -108,4 +110,6 @@ command's, setup at SS and hold at FF in ``func``. The ``clock stage`` and
 (runs/clock_stage.rst) and the ECO revision laid out on it, first with
 the clock nets held as special wires and then (``ECO, FIXED``) with FIXED
 copies of their wires (runs/clock_wires.rst); their DRC column is the
-sign-off command's count of judged markers.
+sign-off command's count of judged markers. The ``SRAM buffers`` rows are
+both revisions again after the clock stage's second list change
+(runs/clock_stage.rst), which gave every own check a pass.

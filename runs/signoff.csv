@@ -10,7 +10,7 @@ knot_msr,exceptions,10
 knot_msr,hold_slack_ns,0.00175
 knot_msr,max_delays_ns,9.215
 knot_msr,period_ns,0.943
-knot_msr,power_mw,150.678
+knot_msr,power_mw,150.677
 knot_msr,setup_slack_ns,0.002735
 knot_msr,synth_cells,100275
 knot_msr,timed_endpoints,102083

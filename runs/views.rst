@@ -278,6 +278,15 @@ Clock tree path, min to max       Base                 ECO revision
 
 The two revisions' clock wires are the same (``make clock_wires``); their
 clock paths differ by up to 1.4 ps through the signal wires beside them.
+
+After the clock stage's second list change (``runs/clock_stage.rst``),
+``make views_eco NUM_CORES=2`` and ``make views NUM_CORES=2`` wrote all
+eleven views of each revision again from the new final databases and
+their sign-off runs' extraction (``runs/release.rst``, Third clean-checkout
+run, resumed with two SRAM clock buffers in the clock stage). The eight
+model check lines above came out the same, and so did the clock tree path
+arcs of the models to the 0.1 ps of the table: the two RVT clock buffers
+serve SRAMs that are neither the earliest nor the latest sink.
 The release 1.0 models above passed only the old check; whether their
 agreement of 0.04 ps came from such a stale arrival was not read, and
 those models were not written again.

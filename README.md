@@ -47,40 +47,46 @@ had changed or failed (`runs/release.rst`, Third clean-checkout run):
 4. at commit 6a98b42, after the ECO revision's route came to hold the
    clock nets with FIXED copies of their wires (`runs/clock_wires.rst`):
    the ECO revision's layout, final report and GDS, then its sign-off and
-   own checks with the emptied pending list of commit 26564ab.
+   own checks with the emptied pending list of commit 26564ab. That
+   revision read an SRAM clock lead of 40.4 ps at SS against the plan's
+   40, where the base read 39.3: its reroute takes coupling off the band
+   memory's clock nets;
+5. at commit 1378374, after the clock stage's list gained the RVT clock
+   buffers of the two band memory SRAMs that led most
+   (`runs/clock_stage.rst`, Second list change): the base revision's clock
+   stage, final report and GDS, the ECO revision laid out again on it
+   (from a byte-identical copy of the stage's database, started while the
+   stage's closing report still ran), and the sign-off and own checks of
+   both, with the emptied pending list of commit 87a96f4. Commit 55ac4c2,
+   after the run, changes one figure in a comment of the stage's list. The base revision's sign-off run beside the ECO
+   revision's was ended by the machine's memory (out-of-memory kill, no
+   report) and was run again alone by the same commands.
 
 The commits pulled in between change no stage before the resume that
-follows them other than the ones named. The base revision's sign-off of
-step 2 had read the pending list of step 1 (the command fails a pending
-row with nothing under it), so the sign-off command was run again on the
-same databases with the emptied list; the own checks were not run again.
+follows them other than the ones named.
 
-Base revision, on the emptied pending list (`runs/release.rst`):
+Base revision (step 5, `runs/release.rst`):
 
     SIGNOFF PASS knot_msr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 with every own check passing (`scan_sim`, `xsim`, `clock_report`,
 `label_loop`, `vt_share`, `floorplan_final`). Its margins are thin where
 the clock stage took the misses: setup +2.7 ps at SS on the one scorer
-endpoint, hold +1.75 ps at FF from `scan_in[4]`, and the SRAM clock lead
-at 39.3 ps against 40.
+endpoint and hold +1.75 ps at FF from `scan_in[4]`. The SRAM clock lead
+is at most 33.6 ps at SS against 40.
 
-ECO revision (step 4, `runs/release.rst`):
+ECO revision (step 5, `runs/release.rst`):
 
     SIGNOFF PASS knot_msr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Routing (0 markers) and DRC pass, as do `frozen` (10 of 10), `slack`
 (setup +4.55 ps at SS, hold +7.8 ps at FF) and `goals` (177 cells added or
-moved against 200). Its own checks pass on its final database with the
-sign-off run's extraction, `clock_wires` included (853 of 854 clock nets
-with the base's wires and vias; the ring leaf that gains the new flop
-routed again), but one: `clock_report` reads an SRAM clock lead of
-40.4 ps at SS at `u_band_memory/g_set[2].g_macro[2]` against the plan's
-40 ps (39.3 ps in the base). The tree is the base's, wire for wire; the
-macro's clock comes 1.2 ps earlier because the signal wires routed again
-beside its clock path load it less. The requirements set no SRAM lead
-and sign-off timing at the macro pins passes; the miss stands in
-`signoff/pending_eco`, and the revision's summary reads SUMMARY OPEN.
+moved against 200). Every own check passes on its final database with
+the sign-off run's extraction: `clock_wires` (853 of 854 clock nets with
+the base's wires and vias; the ring leaf that gains the new flop routed
+again) and `clock_report`, whose SRAM clock lead is at most 34.5 ps at SS
+(28.5 ps at the macro that read 40.4 in step 4). The revision's summary
+reads SUMMARY PASS.
 
 ## Targets and results
 
@@ -89,10 +95,9 @@ assertion in the grower (commit 0734563) and by the port permits of
 commits b68d697 and eae58ec (`runs/interlocks.rst`). The outline is the one
 fixed at the freeze (`doc/plan.rst`, Floorplan). Both columns are the
 current layout described above (`runs/release.rst`, Third clean-checkout
-run, resumed; `runs/signoff.csv`): the base revision's sign-off figures
-are from its second sign-off run, and the ECO revision's from its run at
-commit 6a98b42 (step 4). The layout picture is of the base revision's final
-database.
+run, resumed; `runs/signoff.csv`), both from step 5. The layout picture is
+of the base revision's final database (`make final_image` on step 5's
+gives the same file as on step 2's).
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -108,8 +113,8 @@ database.
 | Hold, routed, every mode | 0 ps | +8.7 ps at SS, +1.75 ps at FF | +10.8 ps at SS, +7.8 ps at FF | `signoff` slack |
 | Label loop at SS, routed | one cycle at 943 ps, no added latency | +265.6 ps | +274.0 ps | `make label_loop` |
 | Clock insertion delay at SS, FF | at most 350 ps | `clk` 339.7, 246.0 ps; `ring_clk` 258.6, 160.3 ps | `clk` 339.3, 245.6 ps; `ring_clk` 257.2, 159.3 ps | `make clock_report` |
-| Clock skew at SS, FF | at most 80 ps | `clk` 63.5, 60.4 ps; `ring_clk` 17.7, 22.2 ps | `clk` 63.9, 59.1 ps; `ring_clk` 16.2, 21.2 ps | `make clock_report` |
-| SRAM clock lead | at most 40 ps | 39.3 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | **40.4 ps ahead at SS** (listed miss), 36.2 ps at FF; one macro 12.3 ps behind | `make clock_report` |
+| Clock skew at SS, FF | at most 80 ps | `clk` 63.5, 60.4 ps; `ring_clk` 17.7, 22.2 ps | `clk` 62.2, 59.1 ps; `ring_clk` 16.2, 21.2 ps | `make clock_report` |
+| SRAM clock lead | at most 40 ps | 33.6 ps ahead at SS, 35.6 ps at FF; one macro 7.8 ps behind | 34.5 ps ahead at SS, 36.2 ps at FF; one macro 12.3 ps behind | `make clock_report` |
 | Clock pin slew at TT | at most 60 ps | 40.0 ps | 39.7 ps | `signoff` clocks |
 | Port register skew of `clk` in `func` at SS | within 47.2 ps of the mean | 29.7 ps | 28.5 ps | `signoff` clocks |
 | Data slew | 0.32 ns | pass | pass (307.0 ps at the worst net by the flow's reading) | `signoff` electrical |
@@ -161,13 +166,14 @@ Closed:
   and the SLVT stage after it (`runs/eco.rst`);
 - the clock threshold-voltage stage after the SLVT stage, which took the
   base revision's last setup, hold and SRAM clock lead misses on the
-  routed wires (`runs/clock_stage.rst`), and the base revision of the
+  routed wires and gives the two band memory SRAMs that led most RVT
+  clock buffers (`runs/clock_stage.rst`), and the base revision of the
   corrected RTL: SIGNOFF PASS with every own check (`runs/release.rst`);
 - the ECO revision's route that holds the base's clock tree, wire for
   wire, as FIXED wires that the router neither moves nor routes beside
   against the rules, with `make clock_wires` passing on it
   (`runs/clock_wires.rst`), and the ECO revision of the current layout on
-  it: SIGNOFF PASS with every own check but the SRAM lead (below);
+  it: SIGNOFF PASS with every own check;
 - the hand-off views of both revisions of the current layout, with a
   model check that compares each model with its session at the same whole
   load (`runs/views.rst`, Views of the current layout);
@@ -179,22 +185,20 @@ Closed:
   `runs/views.rst`).
 
 Open:
-- the ECO revision of the current layout misses the plan's SRAM clock
-  lead by 0.4 ps at SS (40.4 ps against 40; the base reads 39.3 ps), with
-  the base's tree wire for wire: the signal wires routed again beside the
-  macro's clock path load it less. It stands in `signoff/pending_eco`. A
-  route of the changed nets alone, every other net held, stalled at 2
-  router violations (`runs/clock_wires.rst`); a cure in the base
-  revision's clock stage needs both revisions laid out and signed off
-  again. No release holds the corrected RTL;
+- no release holds the corrected RTL;
 - no single `make signoff` from an empty checkout has signed off both
-  revisions: the current layout was resumed in its clone five times, and
-  its base revision's sign-off command was run a second time by hand on
-  an emptied pending list;
+  revisions: the current layout was resumed in its clone six times, its
+  base revision's sign-off command was run again by hand on an emptied
+  pending list in step 2, and in step 5 the ECO revision was laid out from
+  a byte-identical copy of the clock stage's database while the stage's
+  closing report still ran (40 minutes, most of it in that report), and
+  the base revision's sign-off run again after an out-of-memory kill;
 - the clock stage's list names cells of this routed database, so a build
   whose routed database differs stops at that stage; its margins are
-  +2.7 ps of setup, +1.75 ps of hold and 0.7 ps of SRAM lead, and the
-  ECO revision's setup margin is +4.55 ps;
+  +2.7 ps of setup and +1.75 ps of hold in the base revision, and the ECO
+  revision's setup margin is +4.55 ps. The ECO revision's reroute moves
+  the band memory's SRAM clocks 1.2 to 4.7 ps earlier than the base's,
+  through the coupling of the signal wires beside their clock nets;
 - the ECO revision's hold repair ahead of its route, to the flow's 10 ps
   margin, added 82 buffers where release 1.0 added 7, on input-stage
   slots, scan inputs and analysis-buffer registers whose hold the base
@@ -260,8 +264,9 @@ CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement, and the
 constraint check and its failure test follow the placement. On a clean
-clone of commit 7af4a79 with an empty HOME, `.ci/run` passed in 1,449 s
-(24 min) on an otherwise idle machine; the later commits change only run
-records and this paragraph. At four cores the mutants take about 12 minutes,
+clone of commit 87a96f4 with an empty HOME, `.ci/run` passed in 1,646 s
+(27 min) beside a sign-off run (1,449 s on an idle machine at commit
+7af4a79); the later commits change only documents, run records and this
+paragraph. At four cores the mutants take about 12 minutes,
 and the flow's global placement stays the longest step. CI is over its 20
 minute aim.
