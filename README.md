@@ -264,9 +264,9 @@ CI calls `.ci/run`, which installs what is missing and runs `make ci`. Its
 function checks (lock, design, bench, coverage, mutants; output in
 `build/signoff/ci`) run beside the flow to global placement, and the
 constraint check and its failure test follow the placement. On a clean
-clone of commit 87a96f4 with an empty HOME, `.ci/run` passed in 1,646 s
-(27 min) beside a sign-off run (1,449 s on an idle machine at commit
-7af4a79); the later commits change only documents, run records and this
+clone of commit a4785cb with an empty HOME, `.ci/run` passed in 1,761 s
+(29 min) on an otherwise idle machine (1,646 s at commit 87a96f4 beside a
+sign-off run, 1,449 s at 7af4a79); the later commit changes only this
 paragraph. At four cores the mutants take about 12 minutes,
 and the flow's global placement stays the longest step. CI is over its 20
 minute aim.
